@@ -175,8 +175,11 @@ paired in order into entries of two beats, and an entry also closes at every
 beat with ``stor_tlast`` high, so a malformed packet never shifts the blocks
 that follow it.
 
-``stor_tready`` is low while ``rst_stor_n`` or ``rst_core_n`` is low, and
-for a short time after either rises. It also falls when the ingress FIFO is
+``stor_tready`` is low while ``rst_stor_n`` is low. It falls at most three
+rising edges of ``clk_stor`` after ``rst_core_n`` falls, because the storage
+side sees a core reset through a synchronizer, and the beats accepted in
+those cycles are discarded by the flush. It stays low until both resets
+have risen and the flush has ended. It also falls when the ingress FIFO is
 full, which happens when the engine is idle or when a block that is too early
 waits for admission.
 
@@ -185,8 +188,10 @@ DAC output
 
 The block presents one sample pair on each rising edge of ``clk_dac`` at
 which ``dac_valid`` is high. There is no back-pressure, so the DAC interface
-takes every valid pair. ``dac_valid`` is low while ``rst_dac_n`` or
-``rst_core_n`` is low, and while the output FIFO is empty.
+takes every valid pair. ``dac_valid`` is low while ``rst_dac_n`` is low and
+while the output FIFO is empty. It falls at most three rising edges of
+``clk_dac`` after ``rst_core_n`` falls, and stays low until both resets have
+risen and the flush has ended.
 
 Start and status
 ----------------
@@ -253,7 +258,8 @@ handshake on ``clk_reg``.
    valid, and hold all four until ``reg_ack`` is high.
 2. The block raises ``reg_ack`` once the access is done. After a read,
    ``reg_rdata`` holds the data while ``reg_ack`` is high.
-3. You lower ``reg_req``. The block lowers ``reg_ack`` in the next cycle.
+3. You lower ``reg_req``. The block lowers ``reg_ack`` at the second rising
+   edge of ``clk_reg`` after ``reg_req`` falls, because both are registered.
 4. You may raise ``reg_req`` again once ``reg_ack`` is low.
 
 The registers live in the clk_core domain, so an access takes a few cycles of
@@ -514,8 +520,8 @@ the expected timestamp be ``head_ts + 64 * offset`` modulo 2^48, where
      - dropped as too far ahead
      - ``FAR``
 
-Only one block from further than 127 blocks ahead can stop the stream, and
-only until its deadline comes within reach. Every entry of a dropped block
+A block more than 127 blocks ahead never stops the stream, and a held block
+stops it only until the head comes within 61 blocks of it. Every entry of a dropped block
 is discarded. An admitted block's 64 samples are written to the banks, and
 its slot becomes valid when its last sample is written, but only if the slot
 is still filling then. A packet that ends early or late is counted in
@@ -572,15 +578,16 @@ Reset of one domain
        and the timestamp and length checks reject what remains of a cut
        block. The window, the registers and playback carry on.
    * - ``rst_dac_n``
-     - Flushes the output FIFO and the pairs in it are lost. While the DAC
+     - Flushes the output FIFO. The pairs in it, and those still in the
+       interpolator's pipeline, are lost. While the DAC
        side is in reset or flushing, the timeline, the reader, the
        interpolator and the rate loop's integrator hold, and no deadline is
        declared. Playback then resumes from the interpolator's position with
        the phase increment that it had.
    * - ``rst_reg_n``
-     - Resets the register port's handshake. A request in progress is
-       finished in the core but not acknowledged. The registers keep their
-       values.
+     - Resets the register port's handshake. A request that has not yet
+       reached the core is lost. One that has reached it is finished in the
+       core but not acknowledged. The registers keep their values.
 
 A flush empties a FIFO on both sides and never shows a stale or partly
 written entry to the reading side. A reset that is asserted asynchronously
