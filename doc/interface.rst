@@ -175,7 +175,7 @@ paired in order into entries of two beats, and an entry also closes at every
 beat with ``stor_tlast`` high, so a malformed packet never shifts the blocks
 that follow it.
 
-``stor_tready`` is low while ``rst_stor_n`` is low. It falls at most three
+``stor_tready`` is low while ``rst_stor_n`` is low. It falls at most four
 rising edges of ``clk_stor`` after ``rst_core_n`` falls, because the storage
 side sees a core reset through a synchronizer, and the beats accepted in
 those cycles are discarded by the flush. It stays low until both resets
@@ -189,7 +189,7 @@ DAC output
 The block presents one sample pair on each rising edge of ``clk_dac`` at
 which ``dac_valid`` is high. There is no back-pressure, so the DAC interface
 takes every valid pair. ``dac_valid`` is low while ``rst_dac_n`` is low and
-while the output FIFO is empty. It falls at most three rising edges of
+while the output FIFO is empty. It falls at most four rising edges of
 ``clk_dac`` after ``rst_core_n`` falls, and stays low until both resets have
 risen and the flush has ended.
 

@@ -108,6 +108,8 @@ module rob_window (
   logic [5:0]  outcome_move;
   logic [5:0]  outcome;
   logic        deciding;
+  logic        block_open;
+  logic        slot_closing;
   logic        decide;
   logic        hold;
   logic        admit;
@@ -233,7 +235,11 @@ module rob_window (
   assign outcome_stay = judge(offset_stay, pending_match, match_minus, match_zero, match_plus, slot_empty);
   assign outcome_move = judge(offset_move, pending_match, match_minus, match_zero, match_plus, slot_empty);
   assign outcome = advance ? outcome_move : outcome_stay;
-  assign deciding = pending && (priming || playing) && !prime;
+  // Wait while the block being written still owns the pending header's slot.
+  // A malformed copy frees its slot only when its last entry leaves the write
+  // stage, and a good copy right behind it must see the slot empty.
+  assign slot_closing = block_open && pending_slot == block_slot;
+  assign deciding = pending && (priming || playing) && !prime && !slot_closing;
   assign decide = deciding && !outcome[HOLD];
   assign hold = deciding && outcome[HOLD];
   assign admit = decide && outcome[ADMIT];
@@ -316,6 +322,21 @@ module rob_window (
       block_slot <= pending_slot;
     end else if (advance && head_slot == block_slot) begin
       block_write <= 1'b0;
+    end
+  end
+
+  // Track whether the block being written still owns its slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_open <= 1'b0;
+    end else if (prime || ingress_flush) begin
+      block_open <= 1'b0;
+    end else if (decide) begin
+      block_open <= outcome[ADMIT] && !pending_last;
+    end else if (finish_valid && finish_slot == block_slot) begin
+      block_open <= 1'b0;
+    end else if (advance && head_slot == block_slot) begin
+      block_open <= 1'b0;
     end
   end
 

@@ -1,0 +1,1190 @@
+// Mudgee-ROB top-level testbench
+`timescale 1ns / 1ps
+
+module mudgee_rob_tb;
+  import rob_tb_pkg::*;
+
+  localparam int CONFIG_WORDS = SESSION_BASE + 4 * SESSION_WORDS;
+
+  logic        clk_core;
+  logic        clk_stor;
+  logic        clk_dac;
+  logic        clk_reg;
+  logic        rst_core_n;
+  logic        rst_stor_n;
+  logic        rst_dac_n;
+  logic        rst_reg_n;
+  logic [63:0] stor_tdata;
+  logic        stor_tvalid;
+  logic        stor_tlast;
+  logic        stor_tready;
+  logic [31:0] dac_sample0;
+  logic [31:0] dac_sample1;
+  logic        dac_valid;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        ctl_start;
+  logic [7:0]  ctl_status;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  mudgee_rob dut (
+    .clk_core    (clk_core),
+    .clk_stor    (clk_stor),
+    .clk_dac     (clk_dac),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_stor_n  (rst_stor_n),
+    .rst_dac_n   (rst_dac_n),
+    .rst_reg_n   (rst_reg_n),
+    .stor_tdata  (stor_tdata),
+    .stor_tvalid (stor_tvalid),
+    .stor_tlast  (stor_tlast),
+    .stor_tready (stor_tready),
+    .dac_sample0 (dac_sample0),
+    .dac_sample1 (dac_sample1),
+    .dac_valid   (dac_valid),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_ack     (reg_ack),
+    .ctl_start   (ctl_start),
+    .ctl_status  (ctl_status),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Bench agents
+  longint position;
+  longint tune_offset;
+  logic   early_open;
+  int     stream_errors;
+  int     dac_errors;
+  int     register_errors;
+
+  rob_tb_stream u_stream (
+    .clk_stor    (clk_stor),
+    .rst_stor_n  (rst_stor_n),
+    .rst_core_n  (rst_core_n),
+    .stor_tdata  (stor_tdata),
+    .stor_tvalid (stor_tvalid),
+    .stor_tlast  (stor_tlast),
+    .stor_tready (stor_tready),
+    .position    (position),
+    .early_open  (early_open),
+    .tune_offset (tune_offset),
+    .errors      (stream_errors)
+  );
+
+  rob_tb_dac_monitor u_dac (
+    .clk_dac     (clk_dac),
+    .rst_dac_n   (rst_dac_n),
+    .rst_core_n  (rst_core_n),
+    .dac_sample0 (dac_sample0),
+    .dac_sample1 (dac_sample1),
+    .dac_valid   (dac_valid),
+    .position    (position),
+    .tune_offset (tune_offset),
+    .errors      (dac_errors)
+  );
+
+  rob_tb_register_master u_reg (
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .rst_core_n (rst_core_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .errors     (register_errors)
+  );
+
+  // Run settings
+  string       test;
+  logic [31:0] config_words [CONFIG_WORDS];
+  realtime     core_ns;
+  realtime     stor_ns;
+  realtime     dac_ns;
+  realtime     reg_ns;
+  int          errors;
+  logic        armed;
+
+  // Clocks, each from its own phase
+  initial begin
+    clk_core = 1'b0;
+    #(0.7);
+    forever begin
+      #(core_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_stor = 1'b0;
+    #(2.3);
+    forever begin
+      #(stor_ns / 2.0);
+      clk_stor = ~clk_stor;
+    end
+  end
+
+  initial begin
+    clk_dac = 1'b0;
+    #(4.1);
+    forever begin
+      #(dac_ns / 2.0);
+      clk_dac = ~clk_dac;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #(1.9);
+    forever begin
+      #(reg_ns / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // Core cycle count and engine state
+  longint core_cycles;
+  longint start_cycle;
+  longint priming_cycles;
+  longint held_cycles;
+  int     prime_expected;
+  logic   session_running;
+  logic [1:0] state_before;
+
+  initial begin
+    core_cycles = 0;
+    start_cycle = 0;
+    priming_cycles = 0;
+    held_cycles = 0;
+    prime_expected = 4096;
+    session_running = 1'b0;
+    state_before = 2'd0;
+  end
+
+  always @(posedge clk_core) begin
+    logic [1:0] state;
+    #(0.5);
+    core_cycles++;
+    state = ctl_status[1:0];
+    early_open = !session_running
+                 || (core_cycles - start_cycle < longint'(prime_expected) - 64);
+    if (armed) begin
+      if (!rst_core_n && state != 2'd0)
+        fail($sformatf("ctl_status state %0d while rst_core_n is low", state));
+      if (rst_core_n) begin
+        if (state == 2'd1)
+          priming_cycles++;
+        if (ctl_status[2])
+          held_cycles++;
+        if (state != state_before) begin
+          case ({state_before, state})
+            {2'd0, 2'd1}, {2'd1, 2'd2}, {2'd1, 2'd3}, {2'd2, 2'd3}, {2'd3, 2'd0}: ;
+            default: fail($sformatf("engine went from state %0d to %0d", state_before, state));
+          endcase
+          if (state == 2'd2 && (priming_cycles < longint'(prime_expected) - 2
+                                || priming_cycles > longint'(prime_expected) + 6))
+            fail($sformatf("priming took %0d core cycles, PRIME_CYCLES is %0d",
+                           priming_cycles, prime_expected));
+          if (state == 2'd1)
+            priming_cycles = 1;
+          $display("%t ns engine state %0d", $realtime, state);
+        end
+      end
+    end
+    state_before = rst_core_n ? state : 2'd0;
+  end
+
+  // Report and count one error of the top
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR: %t ns %s", $realtime, text);
+  endtask
+
+  function automatic logic [31:0] word(input int session, input int index);
+    return config_words[SESSION_BASE + session * SESSION_WORDS + index];
+  endfunction
+
+  function automatic longint end_position(input int session);
+    return longint'({word(session, S_END_HI), word(session, S_END_LO)});
+  endfunction
+
+  // Wait a number of cycles of one clock
+  task automatic core_tick();
+    @(posedge clk_core);
+    #(1.0);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic reg_wait(input int cycles);
+    repeat (cycles) @(posedge clk_reg);
+  endtask
+
+  task automatic wait_position(input longint target);
+    while (position < target)
+      @(posedge clk_core);
+  endtask
+
+  // Power-up: every reset low while the clocks run
+  task automatic power_up();
+    rst_core_n = 1'b1;
+    rst_stor_n = 1'b1;
+    rst_dac_n = 1'b1;
+    rst_reg_n = 1'b1;
+    #(1.0);
+    rst_core_n = 1'b0;
+    rst_stor_n = 1'b0;
+    rst_dac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(4.0 * reg_ns);
+    armed = 1'b1;
+    u_stream.armed = 1'b1;
+    u_dac.armed = 1'b1;
+    u_reg.armed = 1'b1;
+    #(10.0 * reg_ns);
+    #(0.37 * stor_ns);
+    rst_stor_n = 1'b1;
+    #(0.81 * dac_ns);
+    rst_dac_n = 1'b1;
+    #(1.13 * reg_ns);
+    rst_reg_n = 1'b1;
+    #(0.59 * core_ns);
+    rst_core_n = 1'b1;
+    core_wait(16);
+    $display("%t ns every reset released", $realtime);
+  endtask
+
+  // Write a session's registers and read them back
+  task automatic program_session(input int session, input logic start_only = 1'b0);
+    logic [7:0] address [10];
+    address = '{REG_RATIO, REG_RATE, REG_KP, REG_KI, REG_SETPOINT, REG_MARGIN,
+                REG_PRIME_CYCLES, REG_START_SEQ, REG_START_TS_LO, REG_START_TS_HI};
+    for (int i = 0; i < 10; i++) begin
+      if (start_only && (i >= 2 && i <= 5))
+        continue;
+      u_reg.write(address[i], word(session, i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      if (start_only && (i >= 2 && i <= 5))
+        continue;
+      u_reg.expect_read(address[i], word(session, i), $sformatf("register 0x%02h", address[i]));
+    end
+  endtask
+
+  task automatic program_loop(input int session);
+    u_reg.write(REG_KP, word(session, S_KP));
+    u_reg.write(REG_KI, word(session, S_KI));
+    u_reg.write(REG_SETPOINT, word(session, S_SETPOINT));
+    u_reg.write(REG_MARGIN, word(session, S_MARGIN));
+  endtask
+
+  // Counters
+  logic [31:0] baseline [COUNTERS];
+  logic [31:0] underflow_baseline;
+
+  task automatic read_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++)
+      u_reg.read(REG_ADMITTED + 8'(i), values[i]);
+  endtask
+
+  function automatic string counter_name(input int index);
+    case (index)
+      0: return "ADMITTED";
+      1: return "LATE";
+      2: return "DUPLICATE";
+      3: return "TS_ERROR";
+      4: return "FAR";
+      5: return "MALFORMED";
+      default: return "MISSING";
+    endcase
+  endfunction
+
+  // Start one session
+  task automatic start_session(input int session);
+    read_counters(baseline);
+    u_reg.read(REG_UNDERFLOW, underflow_baseline);
+    u_stream.start_seq = word(session, S_START_SEQ);
+    u_stream.start_ts = {word(session, S_START_TS_HI)[15:0], word(session, S_START_TS_LO)};
+    u_stream.margin = int'(word(session, S_MARGIN));
+    u_dac.begin_session(int'(word(session, S_EXPECT_OFFSET)), int'(word(session, S_EXPECT_COUNT)),
+                        int'(word(session, S_VARIANT_OFFSET)), int'(word(session, S_VARIANT_COUNT)),
+                        word(session, S_RATIO), word(session, S_EXACT_ONLY_FIRST) == 0);
+    prime_expected = int'(word(session, S_PRIME));
+    core_tick();
+    start_cycle = core_cycles;
+    session_running = 1'b1;
+    ctl_start = 1'b1;
+    if (u_stream.sync_waiting)
+      release_stream();
+    u_stream.paused = 1'b0;
+    $display("%t ns start %0d: START_SEQ 0x%08h RATIO 0x%07h RATE 0x%07h KP 0x%04h KI 0x%04h",
+             $realtime, session, word(session, S_START_SEQ), word(session, S_RATIO),
+             word(session, S_RATE), word(session, S_KP), word(session, S_KI));
+  endtask
+
+  // Let the stream past its sync point
+  task automatic release_stream();
+    u_stream.sync_release = 1'b1;
+    while (u_stream.sync_waiting)
+      core_tick();
+    u_stream.sync_release = 1'b0;
+  endtask
+
+  task automatic wait_sync(input int ident);
+    while (!(u_stream.sync_waiting && u_stream.sync_ident == ident))
+      core_tick();
+  endtask
+
+  function automatic logic stream_done();
+    return u_stream.finished || (u_stream.sync_waiting && u_stream.sync_ident == SYNC_NEXT);
+  endfunction
+
+  // Stop, drain and check one session
+  task automatic finish_session(input int session, input logic absolute = 1'b0);
+    logic [31:0] values [COUNTERS];
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] underflow;
+    longint      target;
+    longint      waited;
+    int          missing_extra;
+
+    // Wait for the end position and the end of the session's stream
+    target = end_position(session);
+    wait_position(target);
+    if (!stream_done()) begin
+      fail($sformatf("the stream had not finished when the port reached position %0d", target));
+      while (!stream_done())
+        core_tick();
+    end
+    core_tick();
+    ctl_start = 1'b0;
+    waited = 0;
+    while (ctl_status[1:0] != 2'd0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ctl_status[1:0] != 2'd0)
+      fail("the engine did not return to idle after ctl_start fell");
+    session_running = 1'b0;
+    reg_wait(4);
+    u_dac.session_active = 1'b0;
+    $display("%t ns stop %0d: %0d pairs, %0d lost in flushes, %0d packets sent, guard slack at least %0d samples",
+             $realtime, session, u_dac.pairs, u_dac.pairs_lost, u_stream.packets_sent,
+             u_stream.guard_margin_low);
+
+    // Counters
+    read_counters(values);
+    missing_extra = u_dac.variants_missing;
+    for (int i = 0; i < COUNTERS; i++) begin
+      expected = word(session, S_COUNTERS + i);
+      if (i == COUNTERS - 1)
+        expected = expected + 32'(missing_extra);
+      if (!absolute)
+        expected = expected + baseline[i];
+      if (values[i] !== expected)
+        fail($sformatf("%s is %0d, expected %0d", counter_name(i), values[i], expected));
+      else
+        $display("  %s %0d", counter_name(i), values[i] - (absolute ? 32'h0 : baseline[i]));
+    end
+
+    // Status bits since the start
+    u_reg.read(REG_STATUS, status);
+    u_reg.read(REG_UNDERFLOW, underflow);
+    if (status[1:0] != 2'd0)
+      fail($sformatf("STATUS state %0d in idle", status[1:0]));
+    if (status[5] != (word(session, S_ANY_MISSING) != 0 || missing_extra != 0))
+      fail($sformatf("STATUS bit 5 is %0b after %0d missing blocks", status[5],
+                     word(session, S_COUNTERS + 6) + 32'(missing_extra)));
+    if (status[4] != (underflow != underflow_baseline))
+      fail($sformatf("STATUS bit 4 is %0b while UNDERFLOW went from %0d to %0d", status[4],
+                     underflow_baseline, underflow));
+    u_reg.expect_read(REG_FIFO_FILL, 32'h0, "FIFO_FILL in idle");
+
+    // Silence of missing blocks where the data is not compared
+    if (word(session, S_EXACT_ONLY_FIRST) != 0 && u_dac.zero_runs != int'(word(session, S_ZERO_RUNS)))
+      fail($sformatf("%0d runs of silence at the port, %0d missing stretches expected",
+                     u_dac.zero_runs, word(session, S_ZERO_RUNS)));
+
+    // Descriptors
+    for (int i = 0; i < int'(word(session, S_DESCRIPTOR_COUNT)); i++)
+      check_descriptor(session, i);
+  endtask
+
+  task automatic check_descriptor(input int session, input int number);
+    logic [31:0] select;
+    logic [7:0]  mask;
+    int          base;
+    base = S_DESCRIPTORS + 5 * number;
+    select = word(session, base);
+    mask = select[15:8];
+    u_reg.write(REG_DESC_SELECT, {26'h0, select[5:0]});
+    if (mask[0])
+      u_reg.expect_read(REG_DESC_SEQ, word(session, base + 1), $sformatf("DESC_SEQ of slot %0d", select[5:0]));
+    if (mask[1]) begin
+      u_reg.expect_read(REG_DESC_TS_LO, word(session, base + 2), $sformatf("DESC_TS_LO of slot %0d", select[5:0]));
+      u_reg.expect_read(REG_DESC_TS_HI, word(session, base + 3), $sformatf("DESC_TS_HI of slot %0d", select[5:0]));
+    end
+    if (mask[2])
+      u_reg.expect_read(REG_DESC_STATUS, word(session, base + 4), $sformatf("DESC_STATUS of slot %0d", select[5:0]));
+  endtask
+
+  // Register access in the first clk_reg cycle after a reset ends
+  task automatic first_cycle_read(input logic [7:0] address, input logic [31:0] expected,
+                                  input string name);
+    logic [31:0] data;
+    logic ok;
+    u_reg.access(1'b0, address, 32'h0, data, ok, 1'b1);
+    if (!ok)
+      fail($sformatf("first read of %s after the reset did not finish", name));
+    else if (data !== expected)
+      fail($sformatf("%s read 0x%08h after the reset, expected 0x%08h", name, data, expected));
+  endtask
+
+  // Progress
+  initial begin
+    #(20000.0);
+    forever begin
+      $display("%t ns position %0d, %0d pairs, %0d packets, engine state %0d",
+               $realtime, position, u_dac.pairs_total, u_stream.packets_sent, ctl_status[1:0]);
+      #(25000.0);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    #(1.0);
+    limit_us = int'(config_words[W_WATCHDOG_US]);
+    #(1000.0 * limit_us);
+    $display("ERROR: watchdog after %0d us, position %0d, %0d pairs", limit_us, position, u_dac.pairs);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Sustained workload at every nominal clock
+  task automatic test_workload();
+    logic [31:0] admitted_start;
+    logic [31:0] admitted_end;
+    logic [31:0] underflow_start;
+    logic [31:0] underflow_end;
+    logic [31:0] fill;
+    longint      pairs_start;
+    longint      pairs_end;
+    realtime     time_start;
+    realtime     time_end;
+    longint      steady;
+    real         output_msps;
+    real         input_msps;
+    int          polls;
+    int          fill_total;
+
+    program_session(0);
+    start_session(0);
+
+    // Steady state from block 100 on
+    steady = 64 * 100;
+    wait_position(steady);
+    time_start = $realtime;
+    pairs_start = u_dac.pairs_total;
+    u_dac.gap_cycles = 0;
+    u_dac.count_gaps = 1'b1;
+    u_reg.read(REG_ADMITTED, admitted_start);
+    u_reg.read(REG_UNDERFLOW, underflow_start);
+    polls = 0;
+    fill_total = 0;
+    while (position < end_position(0) - 64 * 8) begin
+      u_reg.read(REG_FIFO_FILL, fill);
+      polls++;
+      fill_total += int'(fill);
+      if (int'(fill) < int'(word(0, S_SETPOINT)) - 3 || int'(fill) > int'(word(0, S_SETPOINT)) + 3)
+        fail($sformatf("FIFO_FILL %0d in steady state, SETPOINT %0d", fill, word(0, S_SETPOINT)));
+      reg_wait(100);
+    end
+    u_reg.read(REG_ADMITTED, admitted_end);
+    u_reg.read(REG_UNDERFLOW, underflow_end);
+    u_dac.count_gaps = 1'b0;
+    time_end = $realtime;
+    pairs_end = u_dac.pairs_total;
+    if (underflow_end != underflow_start)
+      fail($sformatf("UNDERFLOW rose by %0d in steady state", underflow_end - underflow_start));
+    if (u_dac.gap_cycles != 0)
+      fail($sformatf("%0d clk_dac cycles without a pair in steady state", u_dac.gap_cycles));
+
+    // Delivered rates
+    output_msps = 2.0 * real'(pairs_end - pairs_start) * 1000.0 / (time_end - time_start);
+    input_msps = 64.0 * real'(admitted_end - admitted_start) * 1000.0 / (time_end - time_start);
+    $display("workload: %.1f us of steady playback, mean FIFO_FILL %.2f over %0d reads",
+             (time_end - time_start) / 1000.0, real'(fill_total) / real'(polls), polls);
+    $display("FIGURE workload_output_msps %.3f", output_msps);
+    $display("FIGURE workload_admitted_msps %.3f", input_msps);
+    $display("FIGURE workload_steady_from_ns %.0f", time_start);
+    $display("FIGURE workload_steady_to_ns %.0f", time_end);
+    finish_session(0);
+  endtask
+
+  // Throughput with clk_stor and clk_dac raised
+  task automatic test_capacity();
+    logic [31:0] admitted_start;
+    logic [31:0] admitted_end;
+    realtime     request_start;
+    realtime     ack_start;
+    realtime     request_end;
+    realtime     ack_end;
+    longint      cycle_start;
+    longint      cycle_end;
+    longint      pairs_start;
+    longint      pairs_end;
+    real         samples_per_cycle;
+    real         cycles_per_block;
+    real         spread;
+    int          window;
+
+    program_session(0);
+    start_session(0);
+    window = int'(config_words[W_WINDOW_CYCLES]);
+
+    // Window opens in steady playback
+    wait_position(longint'(word(0, S_EVENTS)));
+    @(posedge clk_core);
+    cycle_start = core_cycles;
+    pairs_start = u_dac.pairs_total;
+    request_start = $realtime;
+    u_reg.read(REG_ADMITTED, admitted_start);
+    ack_start = u_reg.ack_time;
+    while (core_cycles < cycle_start + longint'(window))
+      @(posedge clk_core);
+    cycle_end = core_cycles;
+    pairs_end = u_dac.pairs_total;
+    request_end = $realtime;
+    u_reg.read(REG_ADMITTED, admitted_end);
+    ack_end = u_reg.ack_time;
+
+    // The read samples its counter in one core cycle between request and acknowledge
+    samples_per_cycle = 2.0 * real'(pairs_end - pairs_start) / real'(cycle_end - cycle_start);
+    cycles_per_block = ((request_end + ack_end) - (request_start + ack_start)) / 2.0 / core_ns
+                       / real'(admitted_end - admitted_start);
+    spread = ((ack_end - request_end) + (ack_start - request_start)) / 2.0 / core_ns
+             / real'(admitted_end - admitted_start);
+    $display("capacity: %0d pairs and %0d admissions in %0d core cycles",
+             pairs_end - pairs_start, admitted_end - admitted_start, cycle_end - cycle_start);
+    $display("capacity: cycles per block %.3f, read timing uncertainty %.3f",
+             cycles_per_block, spread);
+    $display("FIGURE samples_per_cycle %.4f", samples_per_cycle);
+    $display("FIGURE cycles_per_block %.4f", cycles_per_block);
+    finish_session(0);
+  endtask
+
+  // rst_core_n alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] zero [COUNTERS];
+    program_session(0);
+    start_session(0);
+
+    // Reset in the middle of a block
+    wait_position(longint'(word(0, S_EVENTS)));
+    while (!(u_stream.in_packet && u_stream.beat_index >= 4 && u_stream.beat_index < 28))
+      @(posedge clk_stor);
+    #(0.31 * core_ns);
+    rst_core_n = 1'b0;
+    u_dac.session_active = 1'b0;
+    session_running = 1'b0;
+    u_stream.skip_request = 1'b1;
+    $display("%t ns rst_core_n asserted at beat %0d of a block", $realtime, u_stream.beat_index);
+
+    // A read made during the reset waits for the core
+    fork
+      begin
+        reg_wait(2);
+        u_reg.expect_read(REG_SETPOINT, 32'd8, "SETPOINT read across the core reset");
+      end
+      begin
+        core_wait(24);
+        if (ctl_status[1:0] != 2'd0)
+          fail("ctl_status not idle in core reset");
+        rst_core_n = 1'b1;
+        $display("%t ns rst_core_n released", $realtime);
+        u_stream.start_seq = word(1, S_START_SEQ);
+        u_stream.start_ts = {word(1, S_START_TS_HI)[15:0], word(1, S_START_TS_LO)};
+        u_stream.margin = int'(word(1, S_MARGIN));
+        u_dac.begin_session(int'(word(1, S_EXPECT_OFFSET)), int'(word(1, S_EXPECT_COUNT)),
+                            int'(word(1, S_VARIANT_OFFSET)), int'(word(1, S_VARIANT_COUNT)),
+                            word(1, S_RATIO), word(1, S_EXACT_ONLY_FIRST) == 0);
+        prime_expected = int'(word(1, S_PRIME));
+        start_cycle = core_cycles;
+        session_running = 1'b1;
+      end
+    join
+
+    // Registers and counters are back at their reset values
+    u_reg.expect_read(REG_KP, 32'h6000, "KP after the core reset");
+    u_reg.expect_read(REG_RATE, 32'h18F7520, "RATE after the core reset");
+    u_reg.expect_read(REG_MISSING, 32'h0, "MISSING after the core reset");
+    u_reg.expect_read(REG_OVERFLOW, 32'h0, "OVERFLOW after the core reset");
+    for (int i = 0; i < COUNTERS; i++)
+      baseline[i] = 32'h0;
+    underflow_baseline = 32'h0;
+    finish_session(1, 1'b1);
+  endtask
+
+  // rst_stor_n alone in mid-traffic
+  task automatic test_reset_stor();
+    program_session(0);
+    start_session(0);
+    wait_sync(SYNC_STORAGE_RESET);
+    #(0.43 * stor_ns);
+    rst_stor_n = 1'b0;
+    $display("%t ns rst_stor_n asserted after beat %0d of block 0x%08h", $realtime,
+             u_stream.beat_index, u_stream.packet_seq);
+    repeat (12)
+      @(posedge clk_stor);
+    if (!ctl_status[6])
+      fail("ctl_status bit 6 low during the storage reset");
+
+    // Release with a beat, a register access and playback going on
+    @(negedge clk_stor);
+    rst_stor_n = 1'b1;
+    release_stream();
+    first_cycle_read(REG_RATIO, word(0, S_RATIO), "RATIO");
+    finish_session(0);
+  endtask
+
+  // rst_dac_n alone in mid-traffic
+  task automatic test_reset_dac();
+    logic [31:0] head_first;
+    logic [31:0] head_last;
+    logic [31:0] inc_first;
+    logic [31:0] inc_last;
+    longint      pairs_mark;
+    longint      pairs_before;
+    longint      pairs_after;
+    realtime     window_ns;
+    int          difference;
+    logic [31:0] underflow_first;
+    logic [31:0] underflow_last;
+    longint      gaps;
+
+    program_session(0);
+    start_session(0);
+    window_ns = real'(config_words[W_RATE_WINDOW_NS]);
+
+    // UNDERFLOW counts the clk_dac cycles without a pair
+    wait_position(600);
+    u_dac.gap_cycles = 0;
+    u_dac.count_gaps = 1'b1;
+    u_reg.read(REG_UNDERFLOW, underflow_first);
+    #(4.0 * window_ns);
+    gaps = u_dac.gap_cycles;
+    u_reg.read(REG_UNDERFLOW, underflow_last);
+    u_dac.count_gaps = 1'b0;
+    $display("reset_dac: UNDERFLOW rose by %0d while the port went without a pair for %0d cycles",
+             underflow_last - underflow_first, gaps);
+    if (gaps == 0 || longint'(underflow_last - underflow_first) > gaps + 4
+        || longint'(underflow_last - underflow_first) < gaps - 4)
+      fail($sformatf("UNDERFLOW rose by %0d, the port went without a pair for %0d cycles",
+                     underflow_last - underflow_first, gaps));
+
+    // Rate before the reset
+    wait_position(longint'(word(0, S_EVENTS)) - 800);
+    pairs_mark = u_dac.pairs_total;
+    #(window_ns);
+    pairs_before = u_dac.pairs_total - pairs_mark;
+
+    // Hold the DAC side in reset for longer than a block
+    #(0.29 * dac_ns);
+    rst_dac_n = 1'b0;
+    u_dac.resync = 1'b1;
+    $display("%t ns rst_dac_n asserted at pair %0d", $realtime, u_dac.pairs);
+    core_wait(8);
+    if (!ctl_status[7])
+      fail("ctl_status bit 7 low during the DAC reset");
+    u_reg.read(REG_HEAD_SEQ, head_first);
+    u_reg.read(REG_INC, inc_first);
+    #(3000.0);
+    u_reg.read(REG_HEAD_SEQ, head_last);
+    u_reg.read(REG_INC, inc_last);
+    if (head_first != head_last)
+      fail($sformatf("HEAD_SEQ moved from 0x%08h to 0x%08h during the DAC reset", head_first, head_last));
+    if (inc_first != inc_last || inc_first != word(0, S_RATIO))
+      fail($sformatf("INC 0x%07h then 0x%07h during the DAC reset, RATIO 0x%07h",
+                     inc_first, inc_last, word(0, S_RATIO)));
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    pairs_mark = u_dac.pairs_total;
+    first_cycle_read(REG_INC, word(0, S_RATIO), "INC");
+
+    // Playback resumes at the timeline's rate, not faster
+    #(window_ns);
+    pairs_after = u_dac.pairs_total - pairs_mark;
+    difference = int'(pairs_after - pairs_before);
+    $display("reset_dac: %0d pairs in %.0f ns before the reset, %0d after", pairs_before, window_ns, pairs_after);
+    if (difference > 4 || difference < -8)
+      fail($sformatf("%0d pairs in %.0f ns after the DAC reset, %0d before", pairs_after, window_ns, pairs_before));
+
+    // Second reset with the rate loop running
+    wait_position(longint'(word(0, S_EVENTS + 1)));
+    u_dac.compare = 1'b0;
+    u_reg.write(REG_KP, 32'h6000);
+    u_reg.write(REG_KI, 32'h0400);
+    core_wait(1200);
+    rst_dac_n = 1'b0;
+    core_wait(8);
+    u_reg.read(REG_INC, inc_first);
+    #(1500.0);
+    u_reg.read(REG_INC, inc_last);
+    if (inc_first != inc_last)
+      fail($sformatf("INC moved from 0x%07h to 0x%07h while the DAC side was in reset", inc_first, inc_last));
+    if (inc_first == word(0, S_RATIO))
+      fail("INC still at RATIO with the rate loop running");
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    fork
+      first_cycle_read(REG_SETPOINT, word(0, S_SETPOINT), "SETPOINT");
+    join
+    finish_session(0);
+  endtask
+
+  // rst_reg_n alone in mid-traffic
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] admitted;
+    logic [31:0] admitted_before;
+    logic [31:0] previous;
+    logic ok;
+    program_session(0);
+    start_session(0);
+
+    // Counters read while they count never go back
+    admitted_before = 32'h0;
+    while (position < longint'(word(0, S_EVENTS))) begin
+      u_reg.read(REG_ADMITTED, admitted);
+      if (admitted < admitted_before)
+        fail($sformatf("ADMITTED read %0d after %0d", admitted, admitted_before));
+      admitted_before = admitted;
+    end
+
+    // Cut a write in progress
+    u_reg.read(REG_START_TS_LO, previous);
+    @(negedge clk_reg);
+    fork
+      u_reg.access(1'b1, REG_START_TS_LO, 32'h5A5A_1234, data, ok, 1'b1);
+      begin
+        #(1.5 * reg_ns);
+        rst_reg_n = 1'b0;
+        $display("%t ns rst_reg_n asserted with a write in progress", $realtime);
+      end
+    join
+    if (ok)
+      fail("the write finished although rst_reg_n cut it");
+    repeat (10)
+      @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    u_reg.access(1'b0, REG_START_TS_LO, 32'h0, data, ok, 1'b1);
+    // A cut request is lost, or finished if it had reached the core
+    if (!ok || (data != 32'h5A5A_1234 && data != previous))
+      fail($sformatf("START_TS_LO read 0x%08h after the register reset, neither 0x%08h nor the cut write 0x5a5a1234",
+                     data, previous));
+    $display("%t ns START_TS_LO after the cut write: 0x%08h", $realtime, data);
+    u_reg.expect_read(REG_RATIO, word(0, S_RATIO), "RATIO after the register reset");
+    u_reg.expect_read(REG_START_SEQ, word(0, S_START_SEQ), "START_SEQ after the register reset");
+    finish_session(0);
+  endtask
+
+  // Full window with an early block held and a full output FIFO
+  task automatic test_window_full();
+    logic [31:0] status;
+    logic [31:0] overflow_start;
+    logic [31:0] overflow_end;
+    int          held_reads;
+    program_session(0);
+    u_reg.read(REG_OVERFLOW, overflow_start);
+    start_session(0);
+    held_reads = 0;
+    while (position < end_position(0) - 64 * 4) begin
+      u_reg.read(REG_STATUS, status);
+      if (status[2])
+        held_reads++;
+      reg_wait(40);
+    end
+    u_reg.read(REG_OVERFLOW, overflow_end);
+    $display("window_full: early block held in %0d core cycles, %0d STATUS reads saw it, OVERFLOW %0d",
+             held_cycles, held_reads, overflow_end - overflow_start);
+    if (held_cycles == 0 || held_reads == 0)
+      fail("no early block was ever seen waiting for admission");
+    if (overflow_end == overflow_start)
+      fail("OVERFLOW did not count although the output FIFO held the reader back");
+    finish_session(0);
+  endtask
+
+  // Abandoned block, and a deadline during the last write
+  task automatic test_abandon();
+    program_session(0);
+    u_dac.tune_offset = longint'(config_words[W_TUNE_BASE]);
+    u_dac.tune_limit = 2 * longint'(config_words[W_TUNE_BASE]);
+    u_dac.tune_step = 32;
+    start_session(0);
+    finish_session(0);
+    $display("abandon: %0d late writes kept the block, %0d lost it to the deadline",
+             u_dac.variants_valid, u_dac.variants_missing);
+    if (u_dac.variants_valid == 0 || u_dac.variants_missing == 0)
+      fail("the last-write trials never straddled the deadline");
+  endtask
+
+  // Sequence number wrap
+  task automatic test_seq_wrap();
+    logic [31:0] head;
+    program_session(0);
+    start_session(0);
+    finish_session(0);
+    u_reg.read(REG_HEAD_SEQ, head);
+    if (head > 32'h100)
+      fail($sformatf("HEAD_SEQ 0x%08h after the wrap", head));
+  endtask
+
+  // Fill and increment settle with clk_dac off its nominal rate
+  task automatic settle_check(input real ppm, input logic [31:0] model_inc);
+    logic [31:0] fill;
+    logic [31:0] inc;
+    logic [31:0] underflow_start;
+    logic [31:0] underflow_end;
+    logic [31:0] overflow_start;
+    logic [31:0] overflow_end;
+    int          incs [$];
+    real         median_ppm;
+    int          setpoint;
+
+    setpoint = int'(word(0, S_SETPOINT));
+    core_wait(int'(config_words[W_SETTLE_CYCLES]));
+    u_reg.read(REG_UNDERFLOW, underflow_start);
+    u_reg.read(REG_OVERFLOW, overflow_start);
+    u_dac.gap_cycles = 0;
+    u_dac.count_gaps = 1'b1;
+    for (int i = 0; i < 15; i++) begin
+      u_reg.read(REG_FIFO_FILL, fill);
+      u_reg.read(REG_INC, inc);
+      incs.push_back(int'(inc));
+      if (int'(fill) < setpoint - 2 || int'(fill) > setpoint + 2)
+        fail($sformatf("FIFO_FILL %0d with clk_dac at %.0f ppm, SETPOINT %0d", fill, ppm, setpoint));
+      reg_wait(12);
+    end
+    u_dac.count_gaps = 1'b0;
+    u_reg.read(REG_UNDERFLOW, underflow_end);
+    u_reg.read(REG_OVERFLOW, overflow_end);
+    if (underflow_end != underflow_start)
+      fail($sformatf("UNDERFLOW rose by %0d after settling at %.0f ppm", underflow_end - underflow_start, ppm));
+    if (overflow_end != overflow_start)
+      fail($sformatf("OVERFLOW rose by %0d after settling at %.0f ppm", overflow_end - overflow_start, ppm));
+    if (u_dac.gap_cycles != 0)
+      fail($sformatf("%0d clk_dac cycles without a pair after settling at %.0f ppm", u_dac.gap_cycles, ppm));
+
+    // The median increment matches the model of the loop
+    incs.sort();
+    median_ppm = (real'(incs[7]) / real'(model_inc) - 1.0) * 1.0e6;
+    $display("dac_ppm: clk_dac %.0f ppm, median INC 0x%07h, model 0x%07h, %.0f ppm apart",
+             ppm, incs[7], model_inc, median_ppm);
+    if (median_ppm > 200.0 || median_ppm < -200.0)
+      fail($sformatf("median INC 0x%07h is %.0f ppm from the model's 0x%07h", incs[7], median_ppm, model_inc));
+  endtask
+
+  task automatic test_dac_ppm();
+    real ppm;
+    real nominal;
+    ppm = real'(config_words[W_PPM]);
+    nominal = dac_ns;
+    dac_ns = nominal * (1.0 + ppm * 1.0e-6);
+    program_session(0);
+    start_session(0);
+    settle_check(-ppm, config_words[W_SLOW_INC]);
+    dac_ns = nominal * (1.0 - ppm * 1.0e-6);
+    $display("%t ns clk_dac now %.6f ns", $realtime, dac_ns);
+    settle_check(ppm, config_words[W_FAST_INC]);
+    finish_session(0);
+  endtask
+
+  // Malformed packets, far blocks and the admission boundaries
+  task automatic test_packets();
+    logic [31:0] head;
+    logic [31:0] head_after;
+    logic [31:0] counts_before [COUNTERS];
+    logic [31:0] counts_after [COUNTERS];
+    logic [31:0] status;
+    int          change [COUNTERS];
+    program_session(0);
+    start_session(0);
+
+    // Hold the head with the DAC side in reset
+    wait_sync(SYNC_FREEZE);
+    rst_dac_n = 1'b0;
+    u_dac.resync = 1'b1;
+    #(1500.0);
+    u_reg.read(REG_HEAD_SEQ, head);
+    read_counters(counts_before);
+    u_stream.probe_head = head;
+    $display("%t ns head 0x%08h held, probing the admission boundaries", $realtime, head);
+    release_stream();
+    wait_sync(SYNC_PROBED);
+    #(1500.0);
+    read_counters(counts_after);
+    change = '{1, 1, 1, 1, 1, 0, 0};
+    for (int i = 0; i < COUNTERS; i++)
+      if (counts_after[i] - counts_before[i] != 32'(change[i]))
+        fail($sformatf("%s rose by %0d for the probes, expected %0d", counter_name(i),
+                       counts_after[i] - counts_before[i], change[i]));
+    u_reg.read(REG_HEAD_SEQ, head_after);
+    if (head_after != head)
+      fail($sformatf("HEAD_SEQ moved from 0x%08h to 0x%08h with the DAC side in reset", head, head_after));
+
+    // A block 62 ahead waits at the head of the ingress FIFO
+    release_stream();
+    core_wait(400);
+    u_reg.read(REG_STATUS, status);
+    if (!status[2] || !ctl_status[2])
+      fail("a block 62 ahead of the head is not shown waiting for admission");
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    first_cycle_read(REG_RATIO, word(0, S_RATIO), "RATIO");
+    wait_sync(SYNC_HELD);
+    release_stream();
+    finish_session(0);
+  endtask
+
+  // Register map, stop and restart with old blocks in the window
+  task automatic register_map();
+    logic [79:0] checks [128];
+    logic [79:0] check;
+    logic [31:0] data;
+    for (int i = 0; i < 128; i++)
+      checks[i] = 80'h0;
+    $readmemh({"tests/cases/", test, "/registers.hex"}, checks);
+    if (checks[0][79:76] == 4'h0)
+      fail("no register checks in the case");
+
+    // Reset values, unmapped and read-only addresses, widths and clamps
+    for (int i = 0; i < 128 && checks[i][79:76] != 4'h0; i++) begin
+      check = checks[i];
+      case (check[79:76])
+        4'h1:
+          u_reg.expect_read(check[71:64], check[31:0], $sformatf("reset value of 0x%02h", check[71:64]));
+        4'h2: begin
+          u_reg.write(check[71:64], check[63:32]);
+          u_reg.expect_read(check[71:64], check[31:0],
+                            $sformatf("0x%02h after writing 0x%08h", check[71:64], check[63:32]));
+        end
+        default: begin
+          u_reg.read(check[71:64], data);
+          u_reg.write(check[71:64], ~data);
+          u_reg.expect_read(check[71:64], data, $sformatf("read-only 0x%02h after a write", check[71:64]));
+        end
+      endcase
+    end
+
+    // A start withdrawn during priming goes through stopping to idle
+    u_reg.write(REG_PRIME_CYCLES, 32'd4096);
+    core_tick();
+    ctl_start = 1'b1;
+    core_wait(200);
+    if (ctl_status[1:0] != 2'd1)
+      fail($sformatf("state %0d 200 cycles into priming", ctl_status[1:0]));
+    ctl_start = 1'b0;
+    core_wait(200);
+    u_reg.expect_read(REG_STATUS, 32'h0, "STATUS after a start withdrawn in priming");
+  endtask
+
+  // Reset the storage and DAC sides while the engine is idle
+  task automatic idle_resets();
+    logic [31:0] status;
+    #(0.37 * dac_ns);
+    rst_dac_n = 1'b0;
+    repeat (12)
+      @(posedge clk_dac);
+    #(0.41 * dac_ns);
+    rst_dac_n = 1'b1;
+    #(0.23 * stor_ns);
+    rst_stor_n = 1'b0;
+    repeat (12)
+      @(posedge clk_stor);
+    #(0.52 * stor_ns);
+    rst_stor_n = 1'b1;
+    core_wait(100);
+    u_reg.read(REG_STATUS, status);
+    if (status[1:0] != 2'd0 || status[7:6] != 2'd0)
+      fail($sformatf("STATUS 0x%02h after resets in idle", status[7:0]));
+  endtask
+
+
+  task automatic test_restart_regs();
+    logic [31:0] values [COUNTERS];
+    logic [31:0] inc;
+    logic [31:0] value;
+    int          updates;
+    longint      first_cycle;
+    logic [31:0] status;
+    logic        nonzero;
+    register_map();
+
+    // First start
+    program_session(0);
+    start_session(0);
+    wait_position(64 * 10);
+    program_session(1, 1'b1);
+    finish_session(0);
+
+    // A write of 0 to CONTROL bit 0 keeps the counters, a write of 1 clears them
+    u_reg.write(REG_CONTROL, 32'hFFFF_FFFE);
+    read_counters(values);
+    nonzero = 1'b0;
+    for (int i = 0; i < COUNTERS; i++)
+      nonzero = nonzero || values[i] != 32'h0;
+    if (!nonzero)
+      fail("counters were cleared by a write of 0 to CONTROL bit 0");
+    u_reg.write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 9; i++)
+      u_reg.expect_read(REG_ADMITTED + 8'(i), 32'h0, $sformatf("counter 0x%02h after the clear", REG_ADMITTED + 8'(i)));
+
+    // Second start inside the old window, with the loop on at the end
+    idle_resets();
+    program_loop(1);
+    start_session(1);
+    wait_position(longint'(word(1, S_EVENTS)));
+
+    // The loop updates once every 64 cycles of the timeline
+    u_reg.write(REG_KI, 32'h1);
+    core_wait(200);
+    u_reg.read(REG_INC, inc);
+    updates = 0;
+    first_cycle = core_cycles;
+    while (core_cycles < first_cycle + 6400) begin
+      u_reg.read(REG_INC, value);
+      if (value != inc)
+        updates++;
+      inc = value;
+    end
+    $display("restart_regs: INC changed %0d times in 6400 core cycles", updates);
+    if (updates < 98 || updates > 102)
+      fail($sformatf("INC changed %0d times in 6400 core cycles, 100 updates expected", updates));
+    u_reg.write(REG_KI, 32'h0);
+    u_reg.write(REG_KP, 32'h6000);
+    reg_wait(60);
+    u_reg.read(REG_INC, inc);
+    u_reg.read(REG_STATUS, status);
+    if (inc != 32'h101_0000 || !status[3])
+      fail($sformatf("INC 0x%07h, STATUS bit 3 %0b with a full FIFO and KP on, expected the 0x1010000 limit",
+                     inc, status[3]));
+    finish_session(1);
+  endtask
+
+  // Each test runs in a process of its own, which keeps the built model small
+  logic test_go;
+  logic test_done;
+
+  initial begin
+    test_go = 1'b0;
+    test_done = 1'b0;
+  end
+
+  `define ROB_TEST(NAME) \
+    initial begin \
+      while (!test_go) \
+        #(100.0); \
+      if (test == `"NAME`") begin \
+        test_``NAME(); \
+        test_done = 1'b1; \
+      end \
+    end
+
+  `ROB_TEST(workload)
+  `ROB_TEST(capacity)
+  `ROB_TEST(reset_core)
+  `ROB_TEST(reset_stor)
+  `ROB_TEST(reset_dac)
+  `ROB_TEST(reset_reg)
+  `ROB_TEST(window_full)
+  `ROB_TEST(abandon)
+  `ROB_TEST(seq_wrap)
+  `ROB_TEST(dac_ppm)
+  `ROB_TEST(packets)
+  `ROB_TEST(restart_regs)
+
+  initial begin
+    real value;
+    $timeformat(-9, 0, "", 1);
+    errors = 0;
+    armed = 1'b0;
+    ctl_start = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    for (int i = 0; i < CONFIG_WORDS; i++)
+      config_words[i] = 32'h0;
+
+    // Settings from plusargs
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    core_ns = 12.698;
+    stor_ns = 13.333;
+    dac_ns = 16.276;
+    reg_ns = 40.0;
+    if ($value$plusargs("period_ns=%f", value))
+      core_ns = value;
+    if ($value$plusargs("stor_ns=%f", value))
+      stor_ns = value;
+    if ($value$plusargs("dac_ns=%f", value))
+      dac_ns = value;
+    if ($value$plusargs("reg_ns=%f", value))
+      reg_ns = value;
+    $readmemh({"tests/cases/", test, "/config.hex"}, config_words);
+    if (config_words[W_MAGIC] != 32'h524F4231) begin
+      $display("ERROR: no case for test %s in tests/cases", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    u_stream.gap = int'(config_words[W_GAP]);
+    u_stream.random_state = config_words[W_SEED];
+    u_stream.guard_slack = int'(config_words[W_GUARD_SLACK]);
+    $display("test %s: clk_core %.3f ns, clk_stor %.3f ns, clk_dac %.3f ns, clk_reg %.3f ns",
+             test, core_ns, stor_ns, dac_ns, reg_ns);
+
+    power_up();
+    if (!(test inside {"workload", "capacity", "reset_core", "reset_stor", "reset_dac",
+                       "reset_reg", "window_full", "abandon", "seq_wrap", "dac_ppm",
+                       "packets", "restart_regs"})) begin
+      fail($sformatf("unknown test %s", test));
+      test_done = 1'b1;
+    end
+    test_go = 1'b1;
+    while (!test_done)
+      #(100.0);
+
+    // Verdict
+    reg_wait(8);
+    errors = errors + stream_errors + dac_errors + register_errors;
+    $display("test %s: %0d errors, %0d pairs, %0d register accesses, %0d core cycles",
+             test, errors, u_dac.pairs_total, u_reg.accesses, core_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
