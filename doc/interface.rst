@@ -525,8 +525,9 @@ stops it only until the head comes within 61 blocks of it. Every entry of a drop
 is discarded. An admitted block's 64 samples are written to the banks, and
 its slot becomes valid when its last sample is written, but only if the slot
 is still filling then. A packet that ends early or late is counted in
-``MALFORMED``. If it was admitted, its slot returns to empty, so that a good
-copy can still be admitted. A packet that ends before its header is complete
+``MALFORMED``. If it was admitted and its slot is still filling, the slot
+returns to empty, so that a good copy can still be admitted. A slot that was
+declared missing meanwhile stays missing. A packet that ends before its header is complete
 gets no decision.
 
 Deadline
@@ -553,8 +554,12 @@ the head advances, ``head_ts`` grows by 64 and the old head slot is decided.
    * - empty
      - missing
      - ``MISSING``
+   * - missing, after a storage reset
+     - stays missing
+     - 
 
-A missing slot is played as zeros. A slot returns to empty when the reader
+The reader reads the banks only for a slot that is valid when it asks, and
+plays every other sample as zeros, so a missing slot is played as zeros. A slot returns to empty when the reader
 leaves its last sample. Late copies of a block that has passed its deadline
 are dropped as late.
 
@@ -686,12 +691,15 @@ Where requests meet
    * - a block arrives as its slot is freed
      - The reader frees the slot in the cycle in which it leaves the last
        sample. A header decided in that cycle or later sees the slot empty,
-       and one decided earlier sees it full. The first write to the slot
+       and one decided earlier sees it full. With a margin of at most 64 no
+       header for that slot is in the window until a cycle later, so the
+       same-cycle case cannot arise. The first write to the slot
        comes after the last read of the old block, and that order is fixed.
    * - a deadline during the last write of a block
      - The deadline is decided first. If the head slot is still filling when
        the head advances, the block is missing, and the write that follows
-       leaves it missing.
+       leaves it missing. An entry of that block taken in the same cycle is
+       discarded.
    * - a deadline and a header decision in one cycle
      - The header is decided against the head after the advance.
    * - two reads of one bank word

@@ -67,7 +67,7 @@ read position. They meet through these signals.
    * - ``slot_valid[63:0]``, ``slot_missing[63:0]``
      - ``rob_window``
      - ``rob_reader``
-     - slot states; a block that the reader reaches is valid or missing
+     - slot states; the reader reads the banks only for a slot that is valid when it asks
    * - ``head_seq[31:0]``
      - ``rob_window``
      - ``rob_regs``
