@@ -1,0 +1,208 @@
+Mudgee-ROB design review
+========================
+
+The plan of Mudgee-ROB was reviewed before design work, against the
+requirements alone. Concrete cases were worked through it step by step, its
+budgets were recomputed, and only faults that could be shown with a failing
+case were kept. The plan was then fixed. The tables below give each finding
+with its failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. The fixes are in the specification and the
+interface specification, where you find the rules as they now stand.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The window is full and block H+64 waits when head H reaches its
+       deadline with the reader still in H-1. H+63 or H+64 then maps to a
+       slot whose data is still being played, and is either dropped as a
+       duplicate for good or overwrites unread samples.
+     - serious
+     - The head is the next block due, admission stops two slots short of a
+       full window, the deadline is measured on the reader's position with a
+       margin of at most 64 samples, and a slot is freed only when the reader
+       leaves its last sample.
+     - the window-full run, with an early block held and the reader held
+       back by a full output FIFO, and the Murphi models
+   * - R2
+     - Block H is abandoned at its deadline while filling. A later copy
+       arrives, or its last entry is still in the write pipeline, and the
+       slot ends up valid with H's data where H+64 belongs.
+     - serious
+     - A fourth slot state, missing, drops every later copy, and the write
+       pipeline marks a slot valid only while it is still filling.
+     - the abandon run and the Murphi models
+   * - R3
+     - With ``START_SEQ`` and ``START_TS`` at 0, block 0 comes round again
+       after 2^32 blocks (about 37 minutes at 122.88 MSps) with timestamp
+       2^38 where 0 is expected, and every block from then on is dropped.
+     - serious
+     - A 48-bit head timestamp is loaded at start and advances by 64 with
+       the head, and the expected timestamp is computed from it and the
+       offset.
+     - the sequence-wrap run
+   * - R4
+     - At ``RATIO`` = 1.0 with clk_dac 20 ppm slow against clk_core, ``inc``
+       is capped at 1.0. The output FIFO fills, the integrator winds up, and
+       the reader falls behind the timeline until it reads refilled slots.
+     - serious
+     - ``inc`` may rise to 1 + 2^-8, a run consumes up to ``LANES + 1``
+       samples, the reader refills two samples in any cycle, and the
+       integrator holds while ``inc`` is at a limit.
+     - the ppm runs, with clk_dac a few hundred ppm either side of nominal
+       and the fill settling at its setpoint without underflow or overflow
+   * - R5
+     - The ingress FIFO is empty with both pointers at 5 when
+       ``rst_core_n`` is asserted alone. The storage side still counts five
+       entries and keeps ``stor_tready`` high, and the core replays old
+       entries after the reset. The output FIFO replays pairs with
+       ``dac_valid`` high in the same way.
+     - serious
+     - Each FIFO is reset from both of its domains, each side releasing
+       through its own synchronizer, and ``stor_tready`` and ``dac_valid``
+       stay low while either side is in reset. The ingress restarts at a
+       block boundary, as S5 below refines.
+     - the reset runs, each reset alone in mid-traffic and an access on
+       each port in the first cycle after each reset ends
+   * - R6
+     - With the banks' ``clk1`` 0.5 ns early and up to 0.7 ns of
+       unscheduled skew, a capture register samples up to 1.2 ns after the
+       bank's next rising ``clk1`` edge, when the macro's output is no
+       longer specified, and STA passes. The early group was not needed, and
+       built as 0.5 ns at ss it would give 0.2 ns at ff, 0.3 ns off its
+       schedule.
+     - serious
+     - The macros' clock pins form groups of their own. ``sram_read`` holds
+       ``clk1`` at +0.2 ns, ``sram_write`` holds the other macro clocks at
+       0, and the tracking arithmetic is stated, with the largest holdable
+       offset at about 0.6 ns.
+     - the skew script, which reports each group against its schedule at ss
+       and ff
+   * - R7
+     - In R0, ``addr1[6:2]`` lie on the east face 320 to 348 um from the
+       read edge and ``addr1[8:7]`` on the write edge, 56 nets over eight
+       banks. A driver in the channel reaches them only down a 60 um gap,
+       which also carries the neighbour's port 0 pins. The width budget of
+       2,912 um also left out the corridor.
+     - serious
+     - Each bank's read row address is driven from its write side, and the
+       corridor and the east clearance are in the width budget that the
+       outline at freeze must allow for.
+     - the CI floorplan check (pin sides, macro orientation, channel
+       widths) and the congestion map of the trial placement
+   * - R8
+     - Beats were paired by count, so a ``stor_tlast`` on beat 33 pairs with
+       the next block's first beat and shifts every later block.
+     - minor
+     - An entry also closes at every beat with ``stor_tlast`` high.
+     - the malformed and far-ahead run
+   * - R9
+     - The clk_stor domain holds about 1,100 flops, more than a clk_core
+       chain would hold with five chains there.
+     - minor
+     - Chains are allotted to the domains in proportion to their flop
+       counts, at least one each, and the short clk_dac and clk_reg chains
+       are stated.
+     - the CI floorplan check (chain count) and the scan shift simulation
+   * - R10
+     - Turned by 90 degrees, the descriptor macro's met4 supply bars lie
+       parallel to the met5 straps and stay unconnected.
+     - minor
+     - The descriptor macro is placed in R0 or a mirror of it.
+     - the CI floorplan check, the CI flow's stop on an unconnected supply,
+       and signoff's macros check
+   * - R11
+     - Sign-off's 10% derate on the typical-only macro view is less than
+       the kit's slow-down of about 1.7 times from tt to ss, so a macro path
+       can pass sign-off and still fail at ss.
+     - minor
+     - The budgets on macro paths allow 70%, and the figures that rest on
+       the macro view are marked as estimates.
+     - the timing budgets of the specification and signoff's timing checks
+   * - R12
+     - Scan flops and taps add one to two points over the synthesized
+       area, so a 48% target read two ways gives two different outlines.
+     - minor
+     - Utilization counts the macros and every placed standard cell, scan
+       flops and taps included, before the clock tree and repair.
+     - the CI floorplan check
+
+Second review
+-------------
+
+A second review of the plan, by the same method, found six more cases. Each
+is fixed in the plan and the interface specification, and the check that
+covers S2 is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - On a start, the window still holds blocks of the previous run, and
+       the first deadline falls at once, so the new head is declared
+       missing before it can arrive.
+     - serious
+     - A priming state empties every slot, loads the head, the head
+       timestamp and the increment, and admits blocks for ``PRIME_CYCLES``
+       before the timeline moves.
+     - the register run, with a second start, and the workload run
+   * - S2
+     - A capture register clocked late by skew samples after its bank's
+       read data has ended at the next rising ``clk1`` edge. STA cannot see
+       it, because the macro view's only arc launches the data at the
+       falling edge.
+     - serious
+     - The capture rule of the specification, which requires the latest
+       capture clock plus hold and margins to come before the earliest
+       ``clk1`` at ss and at ff.
+     - the skew script's capture check, not built yet
+   * - S3
+     - One domain's reset, asserted asynchronously, cleared FIFO pointers
+       and flags clocked by the other domain while that domain was running,
+       which could show it a stale entry or leave it metastable.
+     - serious
+     - The running domain sees the other side's reset only through a
+       synchronizer and flushes the FIFO on its own clock.
+     - the reset runs
+   * - S4
+     - A header from far ahead, such as one with a corrupt sequence number,
+       is held at the FIFO head as early. Its deadline never comes within
+       reach, so the stream stops for good.
+     - serious
+     - The timestamp is checked first, so a corrupt header is dropped, and
+       only offsets up to 127 are held. Blocks further ahead are dropped and
+       counted.
+     - the malformed and far-ahead run
+   * - S5
+     - After every reset the ingress discarded beats up to the next
+       ``stor_tlast``. When a reset ended between blocks, the first complete
+       block after it was thrown away.
+     - minor
+     - The storage side keeps a mid-block flag, and only a block that a core
+       reset cut is discarded to its last beat. After a storage reset the
+       first beat is taken as a header.
+     - the reset runs
+   * - S6
+     - During a DAC reset the timeline kept running and the rate loop saw no
+       output drain, so afterwards playback ran at the wrong rate for about
+       256 times the length of the reset.
+     - serious
+     - While the DAC side is in reset or flushing, the timeline, the reader,
+       the interpolator and the rate loop's integrator hold, and no deadline
+       is declared.
+     - the reset runs

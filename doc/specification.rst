@@ -1,0 +1,886 @@
+Mudgee-ROB specification
+========================
+
+Mudgee-ROB is the playback reorder buffer and reclocking engine of a
+wideband IQ record-and-playback instrument. Recorded blocks come back from
+the striped drive array out of order. The block puts them back in sequence in
+a window of 64 blocks, plays zeros with a short fade in place of a block that
+misses its playback deadline, and resamples the result to the DAC rate with a
+cubic Farrow interpolator whose rate follows the DAC clock. The instrument
+carries two engines, one per channel.
+
+The block is one flat sky130hd design, ``mudgee_rob``, of about 38,000 cells
+and nine SRAM macros, with four asynchronous clocks and a core clock of
+78.75 MHz. What you see at the ports and registers is given in the interface
+specification, and the signals between units in Mudgee-ROB units. This page
+gives the plan behind them, with the floorplan and clocking and the
+derivation of the main sizes and margins. Figures measured on the design are
+kept in the run records, not here.
+
+The SRAMs come with a Liberty view at the typical corner only. Every figure
+below that depends on their timing is an estimate and is marked as one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 48 20
+
+   * - unit
+     - clocks
+     - function
+     - region
+   * - ``rob_ingress``
+     - clk_stor, clk_core
+     - Registers the stream, pairs beats into 128-bit entries, and crosses
+       them in an 8-entry asynchronous FIFO whose storage is written on
+       clk_stor. The core side pops one entry a cycle and parses headers.
+     - south, west end
+   * - ``rob_window``
+     - clk_core
+     - Holds the head sequence number, the head timestamp and a 2-bit state
+       for each of the 64 slots. Admits and drops blocks, checks timestamps
+       and declares the head missing.
+     - south, west
+   * - ``rob_descriptor``
+     - clk_core
+     - Keeps four words per slot in the 256x32 macro.
+     - south, west
+   * - ``rob_banks``
+     - clk_core
+     - Eight 512x32 bank wrappers with their write pipeline, read
+       addressing and capture registers.
+     - north rows, channel and band
+   * - ``rob_reader``
+     - clk_core
+     - The timeline, the phase accumulator, the read pointer and the 8:1
+       lane select after capture.
+     - south, middle
+   * - ``rob_fill``
+     - clk_core
+     - Substitutes zeros for a missing block and fades the samples beside it.
+     - south, middle
+   * - ``rob_farrow``
+     - clk_core
+     - ``LANES`` cubic Farrow lanes, each with I and Q, pipelined with
+       clock-gated registers.
+     - south, east of middle
+   * - ``rob_rate``
+     - clk_core
+     - The PI loop on the output FIFO's fill, which trims the phase
+       increment.
+     - south, east
+   * - ``rob_outfifo``
+     - clk_core, clk_dac
+     - A 16-entry asynchronous FIFO of sample pairs, written on clk_core and
+       read on clk_dac.
+     - east edge
+   * - ``rob_regs``
+     - clk_reg, clk_core
+     - The request and acknowledge handshake, the register file and the
+       counters.
+     - south edge, middle
+   * - ``rob_ctrl``
+     - clk_core
+     - Start, status and the engine states.
+     - south, middle
+
+Synchronizers, reset synchronizers, clock gates and both SRAMs sit behind
+the wrappers listed in Mudgee-ROB units.
+
+The interpolator's lane count ``LANES`` is a parameter of 1 or 2. It is
+planned at 2, and 1 is accepted after trial synthesis at the cost given in
+Throughput.
+
+Data flow
+---------
+
+A block arrives as 34 beats of the 64-bit stream. Two header beats carry a
+32-bit sequence number and a 48-bit timestamp, and 32 data beats carry 64
+samples of 16-bit I and Q. The interface specification, Storage stream,
+gives the beat layout.
+
+The ingress pairs beats into entries of 128 bits, one header entry and 16
+data entries for each block. An entry also closes at every beat with
+``stor_tlast`` high, so a malformed packet cannot shift the blocks behind it.
+The entries cross into clk_core through the ingress FIFO, and the core side
+pops at most one entry a cycle.
+
+The window decides each header. The write pipeline then writes the block two
+samples a cycle, so its 16 data entries take 32 cycles, and the next header
+is decided in the shadow of the last write. Sample ``n`` of the block in slot
+``s`` is stored in bank ``n[2:0]`` at word ``{s, n[5:3]}``. Consecutive
+samples therefore lie in different banks, across a block boundary too, which
+allows two writes and two reads in every cycle. The descriptor macro keeps
+the sequence number, both timestamp words and the status of each slot.
+
+The reader fetches samples in index order, up to two a cycle, applies the
+fade and fills the interpolator's history buffer. The interpolator produces
+pairs of output samples at the DAC rate, and the output FIFO carries them
+into clk_dac, one pair per DAC cycle.
+
+Window and admission
+--------------------
+
+The head is the next block due for playback, and the slot of a block is
+``seq[5:0]``. Each slot is empty, filling, valid or missing. The window
+decides a header in one cycle from its offset to the head. The ranges, the
+order of the rules and the counters are given in the interface
+specification, Admission. The reasons behind them are these.
+
+- Two of the 64 slots are held back, one for the block in playback and one
+  for the block past its deadline, because both still hold data. Admission
+  stops short of them.
+- The timestamp is checked first, against ``head_ts + 64 * offset``. The
+  head timestamp is 48 bits wide, loaded at start and advanced by 64 with
+  the head, so the check stays right across the wrap of the 32-bit sequence
+  number. A header with a corrupt sequence number is dropped before it can
+  be held.
+- A block that is slightly early waits at the head of the ingress FIFO, and
+  the stream stops behind it until the head moves. The head's deadline
+  guarantees that it does. A block further ahead is dropped, so a stray
+  header cannot stop the stream for long.
+- A slot becomes valid when its last sample is written, but only if it is
+  still filling. A block declared missing while its last write is in the
+  pipeline stays missing, and a missing slot drops every later copy.
+- A slot returns to empty only when the reader leaves its last sample.
+
+Head offset, range check, 64-entry valid lookup and head advance form a loop
+that closes in one cycle and is not pipelined. The lookup is indexed by
+``seq[5:0]`` directly and runs beside the subtraction. Its budget is given
+in Timing budgets.
+
+Timeline, deadline and priming
+------------------------------
+
+The engine is idle, priming, playing or stopping, as the interface
+specification, Start and status, describes. Priming begins when
+``ctl_start`` is high in idle. It empties every slot, loads the head, the
+head timestamp and the phase increment, and then admits blocks for
+``PRIME_CYCLES`` core cycles while the timeline, the reader and the
+interpolator stand still. Playback therefore
+starts from a window that holds the blocks that arrived in time, and no
+block of an earlier run.
+
+While playing, the timeline advances by ``RATE`` input samples each core
+cycle and paces the interpolator. The deadline is measured on the reader's
+position rather than on the timeline, so a reader held back by a full output
+FIFO never loses the block that it is reading. When the reader comes within
+``DEADLINE_MARGIN`` samples of the head's first sample, the head advances and
+the old head slot is decided. A valid block is played, and any other becomes
+missing and is played as zeros. The range of both registers is derived in
+Deadline margin and priming.
+
+Read pipeline
+-------------
+
+A read takes at most four core cycles from the request to the interpolator's
+input. The macro's read, which completes only after the falling clock edge,
+gets half a cycle and cannot be spread over more stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - cycle
+     - read side
+     - write side
+   * - 0
+     - timeline, phase accumulator and read pointer, registered
+     - entry popped from the ingress FIFO, admission decided
+   * - 1
+     - bank address and chip select to port 1, from registers beside each
+       macro
+     - write registers beside each macro
+   * - 2
+     - macro read, data after the falling edge, captured beside the bank
+     - macro write on port 0
+   * - 3
+     - lane select and fade gain
+     -
+   * - 4
+     - interpolator history register
+     -
+
+Every bank writes on port 0 and reads on port 1, so a read and a write never
+meet on one port. They could meet on one word only if a slot were read while
+it is written, which the slot states and the two reserved slots forbid. The
+protocol check shows this with the reader held back and the window full.
+
+Fill
+----
+
+A missing block is replaced by zeros, and the 8 samples on each side of the
+gap are faded in steps of 1/8 to avoid a step in the output. The gain is
+applied in cycle 3 from the slot states that the reader sees, so the
+deadline decision must reach the reader before it fetches the first sample
+to be faded. This sets the floor of ``DEADLINE_MARGIN``. The gains and their
+rounding are given in the interface specification, Fade.
+
+Farrow interpolator and rate loop
+---------------------------------
+
+The interpolator has ``LANES`` cubic Farrow lanes in a pipeline of
+clock-gated registers. In each cycle it runs if the samples for its next
+outputs lie behind the timeline and in its history buffer, and the output
+FIFO has room. A run advances the phase accumulator by ``LANES * inc`` and
+consumes from 0 to ``LANES + 1`` input samples. This is the second loop that
+closes in one cycle. The reader refills the history buffer with up to two
+samples in any cycle, and stays ahead because the interpolator runs only part
+of the time.
+
+The phase increment ``inc`` counts input samples per output sample. It
+starts at ``RATIO`` and may rise to 1 + 2^-8. Playback at the recording's
+own rate (``RATIO`` = 1.0) thus has room on both sides for the ppm offset
+between clk_core and clk_dac. The rate loop compares the output FIFO's fill
+with ``SETPOINT`` and trims ``inc`` with the gains ``KP`` and ``KI``, so that
+the production rate follows clk_dac. Its integrator holds while ``inc`` is at
+a limit. The arithmetic is given in the interface specification,
+Interpolator and Rate loop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 26 30
+
+   * - macro
+     - count
+     - use
+     - size (um)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - sample banks
+     - 683.1 x 416.54
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - descriptors
+     - 479.78 x 397.5
+
+The window holds 64 blocks of 64 samples, which is the 4,096 words of the
+eight banks, and the descriptor macro holds four words for each of the 64
+slots. Both macros have a read-write port 0 and a read port 1. Port 0 of a
+bank is only written.
+
+The bank macro's pins, in R0, lie on these faces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - face
+     - pins
+   * - north, the read edge
+     - ``dout1[31:0]``, ``clk1``, ``addr1[1:0]``
+   * - east
+     - ``csb1`` next to the north corner, ``addr1[6:2]`` 320 to 348 um from
+       the read edge
+   * - south, the write edge
+     - ``din0[31:0]``, ``wmask0[3:0]``, ``addr0[1:0]``, ``dout0[31:0]``,
+       ``addr1[8:7]``
+   * - west
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+
+The supplies ``vccd1`` and ``vssd1`` are rings with vertical bars on met4 and
+horizontal bars on met3.
+
+Read timing
+~~~~~~~~~~~
+
+These figures come from the typical view, at 1.8 V and 25 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - 32x512
+     - 32x256
+   * - read data after the falling clock edge, 1.7 to 27.6 fF
+     - 0.383 to 0.529 ns
+     - 0.339 to 0.484 ns
+   * - largest load on ``dout``
+     - 27.6 fF
+     - 27.6 fF
+   * - setup and hold of address and controls
+     - 0.103 and -0.056 ns
+     - 0.103 and -0.056 ns
+   * - largest transition on ``addr`` and ``wmask``
+     - 0.04 ns
+     - 0.04 ns
+
+Read data is valid from the read delay after the falling edge until the next
+rising edge of the same clock. The simulation model drives X from that rising
+edge, and the Liberty view has no arc from it, so timing analysis does not
+see where the data ends. Capture rule gives the condition that follows.
+
+The load of 27.6 fF is both the view's limit and the top of its delay table.
+With 0.14 to 0.21 fF/um on met1 to met4 and about 1.7 fF for a flop input, a
+``dout`` net would reach the limit at about 120 um of met3. Each capture
+register or buffer stands within a few tens of microns of its pin, which
+keeps the delay well inside the table.
+
+No cell of the library drives a placed net within the 0.04 ns transition
+limit, and the flow's repair stops on it at the slow corner. The flow
+therefore reads a run-time copy of the view without that limit, the SDC sets
+a maximum transition on these nets, and the sign-off configuration lists the
+pins as ones whose Liberty limit no cell meets. The view's setup and hold
+tables are flat across their slew range, so a slower edge changes no figure,
+but the figures then lie outside the characterized range and are estimates.
+
+The LEFs give no antenna values, so a net into a macro pin could break the
+antenna rule in the GDS while the router's check passes. The flow adds
+``ANTENNAGATEAREA 0.06`` (um2) to each input pin in a run-time copy of each
+LEF, and antenna repair protects those nets.
+
+From tt to ss the kit's cells slow down by 1.6 to 1.9 times (clock buffers
+1.6, flops 1.9). Sign-off derates the macros by 10%, which is less, so the
+budgets of this page allow 70% on the macros' own delays. A read delay of
+0.529 ns is budgeted as 0.90 ns and a setup time of 0.103 ns as 0.18 ns, both
+estimates.
+
+Orientation
+~~~~~~~~~~~
+
+Turned by 90 degrees, a macro's met4 supply bars would lie parallel to the
+met5 straps and stay unconnected. Every macro is therefore placed in R0 or a
+mirror of it. The banks of the north row are mirrored about the x axis (MX),
+so that both rows face their read edges into the channel between them.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with its long side east-west, sized for 48%
+utilization. Utilization counts the macros and every standard cell of the
+placed design, scan flops and taps included, before the clock tree and
+timing repair, over the core area. The outline is set at RTL freeze from the
+first synthesis and does not change after it. Outline gives the derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - region, north to south
+     - depth
+     - contents
+   * - band
+     - about 70 um
+     - write registers and read row address of the north row, fed along the
+       west corridor
+   * - north row
+     - 416.54 um
+     - four banks in MX, 60 um apart
+   * - read channel
+     - about 160 um
+     - capture registers and read address registers of both rows, the
+       clk_core trunk
+   * - south row
+     - 416.54 um
+     - four banks in R0, 60 um apart
+   * - south region
+     - the rest
+     - the logic, in data-flow order from west to east
+
+The rows of banks start east of a west corridor of about 100 um, and the
+east end bank keeps about 20 um of clearance for its east-face pins. The row
+address pins ``addr1[8:2]`` lie on the far side of each bank, next to port 0,
+so each bank's read row address is driven from its write side. The write
+ports of the south row face the south region, and those of the north row
+face the band.
+
+The south region holds, from west to east, the ingress, the window with the
+descriptor macro, the register port in the middle of the south edge, the
+reader and fill, the interpolator, and the PI loop with the output FIFO at
+the east edge. Each port group sits on the edge of its interface and each
+reset beside its clock, as the integration notes, Ports, list. Signals route
+on met1 to met4, and the power grid uses met4 and met5.
+
+Macro placement, pins, taps, the power grid and the clock trunk are placed
+by scripts that find their objects by query, as the flow description shows.
+
+Clocks and the skew schedule
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - clock
+     - period (ns)
+     - setup uncertainty (ns)
+     - insertion delay, at most (ns)
+     - unscheduled skew, at most (ns)
+   * - clk_core
+     - 12.698
+     - 0.381
+     - 3.5
+     - 0.7
+   * - clk_stor
+     - 13.333
+     - 0.400
+     - 3.5
+     - 0.6
+   * - clk_dac
+     - 16.276
+     - 0.489
+     - 3.5
+     - 0.6
+   * - clk_reg
+     - 40.0
+     - 1.2
+     - 3.5
+     - 0.6
+   * - scan shift
+     - 50.0
+     - 1.5
+     -
+     -
+
+Hold uncertainty is 50 ps on every clock. The insertion delay of clk_core
+includes its scheduled offsets. The functional mode has the first four
+clocks. In scan shift mode the chip drives every clock port from the 20 MHz
+scan clock, and the four shift clocks ``scan_core``, ``scan_stor``,
+``scan_dac`` and ``scan_reg`` keep their ports. The block has no clock mux.
+
+Each clock enters on the edge of its interface, clk_core at the middle of the
+south edge. The clk_core tree is built by the tool below a trunk that a
+script places. The trunk runs north from the port to the read channel and
+spreads along it, with branches to the south region.
+
+Schedule
+~~~~~~~~
+
+The schedule is a committed table of sink groups. Each group has a name, the
+query that selects its sinks, one offset in ns from the nominal latency of
+the ordinary clk_core registers, and its reason. Each offset lies within
+1.5 ns of that latency and must be met within 0.25 ns at both ss and ff. The
+first schedule has two groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - group
+     - sinks
+     - offset
+     - reason
+   * - ``sram_read``
+     - ``clk1`` of the eight banks
+     - +0.2 ns
+     - Each capture register must be clocked before its bank's next rising
+       ``clk1`` edge.
+   * - ``sram_write``
+     - ``clk0`` of the eight banks, ``clk0`` and ``clk1`` of the descriptor
+       macro
+     - 0
+     - The macros' clock pins always form groups of their own, because the
+       tree builder otherwise puts them on a separate tree at an unplanned
+       offset.
+
+The half-cycle read keeps about 4 ns of slack at ss without help, as Timing
+budgets shows, so no group makes it early. Add a further group, such as the
+admission registers, only where a placed path report shows the need, and
+record its cost with the run. A late group costs hold margin
+at ff on the paths into it (for the admission registers, the ingress write
+path and the scan chains) and setup on the paths out of it. Port registers
+join no group, because port budgets count from the mean clock arrival at
+them.
+
+An early group is made by connecting its sinks higher on the trunk, and a
+late one by delay stages on its leaf nets after the tree is built. In the
+kit's Liberty a delay made of cells is 2.3 to 2.7 times longer at ss than at
+ff (clock buffers 2.3 to 2.4, delay cells 2.4 to 2.7). An offset scheduled at
+S is therefore built near 1.4 S at ss and 0.6 S at ff, and misses its
+schedule by about 0.4 S at each corner. The 0.25 ns tolerance then limits S
+to about 0.6 ns, and the 1.5 ns limit is never reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheduled S (ns)
+     - built at ss (ns)
+     - built at ff (ns)
+     - error (ns)
+   * - 0.2
+     - 0.28
+     - 0.12
+     - 0.08
+   * - 0.6
+     - 0.84
+     - 0.36
+     - 0.24
+   * - 0.7
+     - 0.98
+     - 0.42
+     - 0.28, out of tolerance
+
+Capture rule
+~~~~~~~~~~~~
+
+A capture register takes its bank's read data at the rising edge that ends
+cycle 2, which is nominally the same edge at which the bank's ``clk1`` rises
+for its next read. If the register is clocked after that ``clk1`` edge, it
+samples data that the macro no longer specifies. Static timing does not flag
+this, because the view's only arc launches the data at the falling edge, and
+the hold check at the capture register passes by about half a period. The
+``sram_read`` offset puts ``clk1`` after the capture clock. For each capture
+register and at both ss and ff, with the derates of sign-off:
+
+.. code-block:: text
+
+   latest clock arrival at the capture register
+     + its hold time + 0.05 ns hold uncertainty
+   < earliest clk1 arrival at its bank
+
+The scan flop's hold time is negative at both corners in the kit's Liberty
+and is counted as zero. The offset is built near 0.12 ns at ff and 0.28 ns at
+ss, which leaves about 0.07 ns at ff and 0.23 ns at ss for the difference
+between the two clock paths. Each bank's capture registers and its ``clk1``
+pin must therefore hang close together on one branch of the tree. The
+capture registers sit behind a clock gate, and the rule applies to the gated
+clock as it reaches them. The descriptor macro's read port has the same
+property with its clocks at 0, so the register that takes its read data must
+meet the same rule against the descriptor's clock. The skew script is to check
+the rule for every register that takes macro read data, and this check is
+not built yet.
+
+Scan and clock gating
+---------------------
+
+Full scan runs in eight chains, and no chain mixes domains. Each domain first
+gets one chain, and each of the other four goes in turn to the domain whose
+chains are then the longest, so chains are allotted in proportion to the
+flop counts. Chains in one domain differ in length by at most one flop. The
+allocation is fixed from the flop counts of the first synthesis, and the
+table below holds the estimate until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops (estimate)
+     - chains (estimate)
+   * - clk_core
+     - not estimated
+     - 4
+   * - clk_stor
+     - about 1,100, mostly the ingress FIFO's 1,024 storage flops
+     - 2
+   * - clk_dac
+     - a few tens
+     - 1
+   * - clk_reg
+     - a few tens
+     - 1
+
+Four chains on clk_core and two on clk_stor follow from the rule while
+clk_core has at most about 4,400 flops. The output FIFO's storage alone puts
+1,024 flops on clk_core, so five chains on clk_core and one on clk_stor is a
+possible outcome.
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after placement. Each schedule group stays contiguous within its chain, and
+no chain ends on the first stage of a synchronizer. ``test_mode`` bypasses
+the reset synchronizers. ``scan_en`` drives the test enable of the clock
+gates. It is held low by case analysis in functional mode and left free, and
+timed, in shift mode.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp_4`` behind ``rob_clock_gate``) sit on
+the bank write registers, the capture registers and the interpolator
+pipeline.
+
+Reset of one domain
+-------------------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Each asynchronous FIFO is reset from both of its domains. A
+running domain sees the other side's reset only through a synchronizer and
+then flushes the FIFO on its own clock, so no asynchronous clear reaches
+logic of a running domain and no stale or partly written entry is read. No
+port accepts a transfer while the logic behind it is in reset.
+
+A core reset returns the engine to idle with its registers and counters at
+their reset values. A storage reset flushes the ingress and abandons the
+block being written. A DAC reset flushes the output FIFO and holds the
+timeline, the reader, the interpolator and the rate loop's integrator, so
+playback resumes at its old rate. A register port reset clears only the
+handshake. The storage side keeps a mid-block flag, and after a core reset it
+discards only the rest of a block that the reset cut. The exact outcomes,
+which the reset runs check, are given in the interface specification, Reset
+of one domain.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The macro area comes from the LEF sizes. The cell area is an estimate made
+before synthesis and is counted as utilization counts it, with the scan
+flops and taps, which add one to two points over the synthesized area.
+
+.. code-block:: text
+
+   macros   8 x 683.1 x 416.54 + 479.78 x 397.5
+            = 2,276,308 + 190,713 um2          = 2.467 mm2
+   cells    estimate                           = 0.5 mm2
+   core     (2.467 + 0.5) / 0.48               = 6.181 mm2
+   width    sqrt(1.5 x 6.181 mm2)              = 3,045 um
+   height   3,045 / 1.5                        = 2,030 um
+
+This gives the outline of near 3,050 x 2,030 um. At freeze the same
+arithmetic is redone with the first synthesis's cell area.
+
+Width and depth
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   banks           4 x 683.1   2,732.4 um
+   gaps            3 x 60        180.0 um
+   west corridor                 100   um
+   east clearance                 20   um
+   width needed                3,032.4 um
+
+   band                           70    um
+   north row                     416.54 um
+   channel                       160    um
+   south row                     416.54 um
+   depth of the bank area      1,063.08 um
+
+The width leaves about 13 um at 3,045 um. The 48% rule gives at least
+3,032 um only while the cells take at least 0.476 mm2, since a core of
+3,032 x 2,022 um at 48% holds 2.943 mm2. If the first synthesis gives less,
+the utilization and the width budget cannot both be met at 1.5:1, and the
+outline is decided again at freeze. At a height of 2,030 um the south region
+is about 967 um deep.
+
+SRAMs placed closer than about 60 um are known to overflow global routing in
+this kit, which sets the gaps. The corridor carries the north row's write bus
+and read row addresses from the south region past the south row and the
+channel, and faces the port 0 pins on the west face of the west end banks. The
+band holds the north row's write registers, which take only a few placement
+rows, and the write bus of about 80 nets (two samples, the word address and the
+bank enables) that runs east along it from the corridor.
+
+The channel holds a strip of capture registers along each row's read edge,
+within a few tens of microns of the ``dout1`` pins, and between the strips the
+clk_core trunk, the read requests and the capture outputs on their way to the
+gaps. If all 256 capture outputs leave through the gaps, a gap carries up to
+128 of them across about 195 vertical tracks on met2 and met4, about two thirds
+of its capacity. These widths are estimates, and the congestion map of the
+trial placement decides them.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+A one-cycle path on clk_core has this budget at ss, with the figures of the
+kit's scan flop at 0.2 ns input slew and 20 fF load.
+
+.. code-block:: text
+
+   period                                12.698 ns
+   setup uncertainty, 3%                 -0.381
+   scan flop clock to output             -0.87
+   scan flop setup                       -0.47
+   logic and wire                        10.98
+   same, less 5% on-chip variation       10.45 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - path class
+     - path
+     - budget at ss
+   * - window loop
+     - head register, offset, range check and valid lookup, decision, and
+       back to the head and the slot state
+     - about 10.4 ns of logic and wire in one cycle
+   * - phase loop
+     - phase accumulator, ``LANES * inc`` addition, run decision and back
+     - about 10.4 ns of logic and wire in one cycle
+   * - macro read
+     - falling ``clk1`` edge to the capture register
+     - about 4.1 ns of slack (estimate)
+   * - macro inputs
+     - read address registers to ``addr1`` and ``csb1``
+     - a full cycle less 0.18 ns of macro setup (estimate), and about
+       0.1 ns of hold at ff (estimate)
+   * - ports
+     - port to the first register, or last register to the port
+     - as in the port table below
+   * - crossings
+     - any path between two clocks
+     - a maximum delay of the launching clock's period
+
+The macro read uses the 70% allowance on the macro's delay.
+
+.. code-block:: text
+
+   half period                                          6.349 ns
+   read delay, 0.529 ns plus 70%                       -0.90  (estimate)
+   clk1 late, 0.2 ns scheduled, up to 0.45 ns at ss    -0.45
+   wire to the capture register                        -0.05
+   scan flop setup                                     -0.47
+   setup uncertainty                                   -0.381
+   slack                                                4.1 ns (estimate)
+
+On the macro inputs, ``clk1`` arrives late by the ``sram_read`` offset. At
+ff the address register's clock to output of about 0.24 ns, less the offset
+of 0.12 ns, the macro's hold of -0.056 ns and the 0.05 ns uncertainty, leaves
+about 0.1 ns of hold margin (estimate).
+
+Port budgets count from the mean clock arrival at the port registers. The
+time inside the block is the period less the outside budget given in the
+integration notes, Ports, and less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - time inside the block (ns)
+   * - ``stor_tdata``, ``stor_tvalid``, ``stor_tlast``
+     - clk_stor
+     - 6.93
+   * - ``stor_tready``
+     - clk_stor
+     - 6.93
+   * - ``dac_sample0``, ``dac_sample1``, ``dac_valid``
+     - clk_dac
+     - 7.69
+   * - ``reg_*``, each way
+     - clk_reg
+     - 22.8
+   * - ``ctl_start``, ``ctl_status``
+     - clk_core
+     - 6.62
+   * - scan ports, shift mode
+     - scan clocks
+     - 38.5
+
+Every crossing is bounded by a maximum delay equal to the period of the
+clock that launches it, with clock latency ignored, and its hold is not
+checked. Gray-coded pointer bits then arrive within one source period of one
+another, so the destination never sees two increments mixed, and FIFO data
+settles before the pointer that announces it has passed the synchronizer.
+The same bounds hold in shift mode at 50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - bound (ns)
+   * - clk_stor
+     - clk_core
+     - ingress write pointer, FIFO entries, storage-side reset
+     - 13.333
+   * - clk_core
+     - clk_stor
+     - ingress read pointer, flush
+     - 12.698
+   * - clk_core
+     - clk_dac
+     - output write pointer, FIFO pairs, flush
+     - 12.698
+   * - clk_dac
+     - clk_core
+     - output read pointer, underflow count, DAC-side hold
+     - 16.276
+   * - clk_reg
+     - clk_core
+     - request, with address and write data held by the handshake
+     - 40.0
+   * - clk_core
+     - clk_reg
+     - acknowledge and read data
+     - 12.698
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clk_core target is tight at ss. From the port at the middle of the south
+edge to the far end of the channel is about 2,800 um of Manhattan distance.
+With ``clkbuf_16`` stages 500 um apart on met3 (0.37 to 0.43 ns each at ss),
+two leaf levels and the clock gate of the capture registers, the far sinks
+see about 3.2 to 3.9 ns. With stages 1,000 um apart (about 0.59 ns each, at
+0.35 ns of output slew) they see about 2.8 to 3.1 ns. Both are estimates from
+the kit's Liberty. The trunk therefore uses strong buffers at the widest
+spacing that keeps clock slew in range.
+
+IR drop
+~~~~~~~
+
+Static IR drop stays within 3% per rail, which is 54 mV on each of VDD and
+VSS at 1.80 V. It is computed at the workload run's power plus 4 mW for each
+SRAM at full activity, which is 36 mW, or 20 mA, for the nine macros. The
+cells' power comes from the workload run and is kept in the run records.
+This limit is the block's share of the chip's drop budget.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - derivation
+     - value
+   * - output capacity
+     - ``LANES`` x 78.75 MSps
+     - 157.5 MSps with two lanes, 78.75 MSps with one
+   * - output rate at full grade
+     - two samples per clk_dac cycle, 2 x 61.44 MHz
+     - 122.88 MSps
+   * - interpolator duty at full grade
+     - 122.88 / 157.5
+     - about 78% of cycles
+   * - admission capacity
+     - one block of 64 samples per 32 cycles
+     - 157.5 MSps
+   * - stream delivery at 75 MHz
+     - 64 samples per 34 beats
+     - 141.2 MSps, one block per 35.7 core cycles
+   * - playback input at the reset value of ``RATE``
+     - 1.5604 samples per cycle x 78.75 MHz
+     - 122.88 MSps, one block per 41.0 core cycles
+
+With one lane the output capacity lies below 122.88 MSps, so the instrument
+drops to its 61.44 MSps grade. At 75 MHz the stream, not the core, paces
+admission, with about 15% to spare over playback at full grade. The capacity
+run therefore raises clk_stor and clk_dac so that neither paces the core. It
+must show at least 1.99 output samples per core cycle over at least 2,000
+cycles, and at most 32.2 core cycles per admitted block.
+
+Deadline margin and priming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DEADLINE_MARGIN`` is clamped by the register port to a floor of 16 and a
+ceiling of 64 samples.
+
+- The floor leaves 8 samples for the fade-out before a missing block, and 8
+  more for the reader, which fetches up to two samples a cycle in the four
+  cycles between the deadline decision and the fade gain.
+- The ceiling keeps the reader at or past the first sample of the block
+  before the old head whenever the head advances. Admission against the new
+  head then never reaches a slot that the reader still needs, and the two
+  reserved slots suffice.
+
+``PRIME_CYCLES`` is not clamped. Its limits are these.
+
+- The head's deadline falls in the first playing cycle, because the reader
+  starts at the head's first sample. The head block must therefore be
+  written by the end of priming. For blocks in order this takes about 40
+  cycles (34 beats are 35.7 core cycles, plus the crossing and the last
+  write), and out of order it takes as long as the storage array's spread.
+- Filling all admissible slots takes about 2,210 cycles at the stream's full
+  rate (62 blocks of 35.7 cycles). Priming beyond that only delays the first
+  output while the stream waits. The reset value of 4,096 cycles covers a
+  full window at a little over half the stream's full rate.
+- The register's 16 bits allow at most 65,535 cycles, about 832 us.
