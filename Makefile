@@ -12,9 +12,10 @@ all: place
 include flow/flow.mk
 -include tb/bench.mk
 -include model/murphi/murphi.mk
+include tb/xcheck.mk
 
 # Run the checks that every landing must pass
-ci: check-bench flow-ci check-early check-floorplan
+ci: check-bench reset-xcheck flow-ci check-early check-floorplan
 	@echo "ci: every check passed"
 
 check-lock:

@@ -39,11 +39,15 @@ SYNC_FREEZE = 3
 SYNC_PROBED = 4
 SYNC_HELD = 5
 SYNC_MARK = 6
+SYNC_SHORT_START = 7
+SYNC_SPLIT = 8
+SYNC_COPIED = 9
 
 MASK64 = (1 << 64) - 1
 GUARD_SLACK = model.READER_LEAD + model.DECISION_DELAY + BLOCK
 TUNE_BASE = model.READER_LEAD + BLOCK
 ADMISSION_CYCLES = 33
+SHORT_STARTS = 12
 
 
 @dataclass
@@ -132,6 +136,7 @@ class RunCase:
     seed: int = 1
     words: dict = field(default_factory=dict)
     purpose: str = ""
+    preamble: list = field(default_factory=list)
 
 
 def session_config(**values):
@@ -443,8 +448,26 @@ def packets():
     case.sync(SYNC_PROBED)
     case.items.append(Packet(seq=0, ts=0, salt=case.salt, probe=62))
     case.sync(SYNC_HELD)
-    for index in range(61, 150):
+
+    # A malformed copy left open while the head passes the slot two below,
+    # then a good copy decided while the DAC reset holds the head.
+    # Block 100 takes slot 18, one bit away from slot 16 of block 98.
+    opened = 100
+    for index in range(61, opened):
         case.send(index)
+    for index in range(opened + 1, opened + 21):
+        case.send(index)
+    packet = case.send(opened, length=33, salt=0xCA)
+    packet.split = 4
+    packet.split_sync = SYNC_SPLIT
+    copy = case.packet(opened)
+    copy.head_low = opened - 1
+    copy.head_high = opened
+    case.items.append(copy)
+    case.sync(SYNC_COPIED)
+    for index in range(opened + 21, 150):
+        case.send(index)
+    case.events = [config.block_seq(opened)]
     case.end_position = end_for(149)
     case.descriptor_slots = [config.block_seq(60) & 63, config.block_seq(28) & 63,
                              config.block_seq(24) & 63]
@@ -483,9 +506,25 @@ def restart_regs():
     # Pairs are compared up to block 60, then the loop is turned on
     after.exact_pairs = -(-(BLOCK * 60 << 24) // (2 * second.ratio))
     after.events = [BLOCK * 62]
-    return RunCase("restart_regs", "+test=restart_regs", [case, after],
-                   watchdog_us=300, gap=8, seed=25,
-                   purpose="register map, stop and restart with old blocks in the window")
+    run = RunCase("restart_regs", "+test=restart_regs", [case, after],
+                  watchdog_us=400, gap=8, seed=25,
+                  purpose="register map, short starts, restart with old blocks in the window")
+
+    # Short starts ahead of the first start of the case, one START_SEQ each.
+    # Blocks 0 and 1 are left missing, block 2 waits in the ingress FIFO and
+    # block 62 is a malformed copy held until the first head advance.
+    trial_seq = 0x00002000
+    for trial in range(SHORT_STARTS):
+        start = trial_seq + trial
+        run.preamble.append(Sync(SYNC_SHORT_START))
+        for index, length in ((2, 34), (62, 3)):
+            seq = start + index
+            run.preamble.append(Packet(seq=seq, ts=(BLOCK * seq) & model.MASK48,
+                                       salt=0xD5, length=length))
+    run.preamble.append(Sync(SYNC_SHORT_START))
+    run.words["trial_seq"] = trial_seq
+    run.words["short_starts"] = SHORT_STARTS
+    return run
 
 
 # Register map checks, from the model's register table
@@ -555,6 +594,11 @@ def packet_record(item, first, last, guard):
 
 def stream_records(run):
     records = []
+    for item in run.preamble:
+        if isinstance(item, Sync):
+            records.append(OP_SYNC << 124 | item.ident)
+        else:
+            records.append(packet_record(item, 0, item.length, 0))
     for number, case in enumerate(run.sessions):
         for item in case.items:
             if isinstance(item, Sync):
@@ -573,7 +617,10 @@ def stream_records(run):
                 records.append(packet_record(item, item.cut, item.length, 0))
             elif item.split is not None:
                 records.append(packet_record(item, 0, item.split, guard_kind(case, item)))
-                records.append(OP_WAIT << 124 | (item.split_wait & MASK64))
+                if item.split_sync is not None:
+                    records.append(OP_SYNC << 124 | item.split_sync)
+                else:
+                    records.append(OP_WAIT << 124 | (item.split_wait & MASK64))
                 records.append(packet_record(item, item.split, item.length, 0))
             else:
                 records.append(packet_record(item, 0, item.length, guard_kind(case, item)))
@@ -623,7 +670,8 @@ def session_words(case):
     return words
 
 
-RUN_WORDS = {"watchdog_us": 4, "gap": 5, "seed": 6, "window_cycles": 7,
+RUN_WORDS = {"trial_seq": 2, "short_starts": 3,
+             "watchdog_us": 4, "gap": 5, "seed": 6, "window_cycles": 7,
              "rate_window_ns": 8, "tune_base": 9, "ppm": 10, "guard_slack": 11,
              "settle_cycles": 12, "slow_inc": 13, "fast_inc": 14}
 

@@ -131,6 +131,9 @@ class Packet:
     split: int = None
     split_wait: int = None
     split_guard: int = None
+    split_sync: int = None
+    head_low: int = None
+    head_high: int = None
     cut: int = None
     probe: int = None
     bad_ts: bool = False
@@ -243,6 +246,12 @@ class Session:
                 if release is not None:
                     high = max(high, release + 1)
                 high = max(high, low)
+
+            # Head range that the bench holds while the header is decided
+            if packet.head_low is not None:
+                low = max(low, packet.head_low)
+            if packet.head_high is not None:
+                high = max(packet.head_high, low)
 
             # Packet that ends before its header is complete
             index = config.index_of(packet.seq)

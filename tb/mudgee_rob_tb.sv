@@ -965,7 +965,53 @@ module mudgee_rob_tb;
     first_cycle_read(REG_RATIO, word(0, S_RATIO), "RATIO");
     wait_sync(SYNC_HELD);
     release_stream();
+    open_copy();
     finish_session(0);
+  endtask
+
+  // Slot state of one descriptor
+  task automatic expect_desc_status(input logic [31:0] seq, input logic [31:0] expected,
+                                    input string name);
+    u_reg.write(REG_DESC_SELECT, {26'h0, seq[5:0]});
+    u_reg.expect_read(REG_DESC_STATUS, expected, $sformatf("DESC_STATUS of %s (slot %0d)", name, seq[5:0]));
+  endtask
+
+  // A malformed copy stays open while the head passes the slot two below it
+  task automatic open_copy();
+    logic [31:0] seq;
+    logic [31:0] head;
+    int          polls;
+    seq = word(0, S_EVENTS);
+    wait_sync(SYNC_SPLIT);
+    u_reg.read(REG_HEAD_SEQ, head);
+    if ($signed(head - seq) > -2)
+      fail($sformatf("HEAD_SEQ 0x%08h when the malformed copy of 0x%08h opened, two blocks below expected",
+                     head, seq));
+    expect_desc_status(seq, 32'd1, "the open malformed copy");
+
+    // Wait for the head to pass the slot two below, then hold it there
+    polls = 0;
+    while ($signed(head - seq) < -1) begin
+      u_reg.read(REG_HEAD_SEQ, head);
+      polls++;
+    end
+    rst_dac_n = 1'b0;
+    u_dac.resync = 1'b1;
+    core_wait(8);
+    u_reg.read(REG_HEAD_SEQ, head);
+    $display("%t ns head 0x%08h held after %0d polls, block 0x%08h still open", $realtime, head, polls, seq);
+    if ($signed(head - seq) < -1 || $signed(head - seq) > 0)
+      fail($sformatf("HEAD_SEQ 0x%08h with the DAC side in reset, 0x%08h or 0x%08h expected",
+                     head, seq - 1, seq));
+
+    // The rest of the malformed copy and a good copy right behind it
+    release_stream();
+    wait_sync(SYNC_COPIED);
+    core_wait(200);
+    expect_desc_status(seq, 32'd2, "the good copy after the malformed one");
+    @(negedge clk_dac);
+    rst_dac_n = 1'b1;
+    release_stream();
   endtask
 
   // Register map, stop and restart with old blocks in the window
@@ -1032,6 +1078,96 @@ module mudgee_rob_tb;
   endtask
 
 
+  // Short starts around the first loop update and a burst of status writes.
+  // Each start plays a few more cycles and primes one cycle longer than the
+  // one before. With SETPOINT 31 the fill error is -31 to -15, so an update
+  // always moves INC by a multiple of KP.
+  localparam int SHORT_PRIME = 28;
+  localparam int SHORT_STOP = 56;
+  localparam logic [31:0] SHORT_KP = 32'h1000;
+
+  task automatic short_starts();
+    logic [31:0] start;
+    logic [31:0] inc;
+    logic [31:0] status;
+    logic [31:0] below;
+    int          prime;
+    int          playing;
+    logic        before_seen;
+    logic        after_seen;
+
+    // Settings of every short start
+    u_reg.write(REG_RATIO, 32'h100_0000);
+    u_reg.write(REG_RATE, 32'h18F_7520);
+    u_reg.write(REG_KP, SHORT_KP);
+    u_reg.write(REG_KI, 32'h0);
+    u_reg.write(REG_SETPOINT, 32'd31);
+    u_reg.write(REG_MARGIN, 32'd64);
+    u_dac.session_active = 1'b1;
+    u_dac.compare = 1'b0;
+    u_stream.paused = 1'b0;
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+
+    for (int trial = 0; trial < int'(config_words[W_SHORT_STARTS]); trial++) begin
+      start = config_words[W_TRIAL_SEQ] + 32'(trial);
+      prime = SHORT_PRIME + trial;
+      u_reg.write(REG_PRIME_CYCLES, 32'(prime));
+      u_reg.write(REG_START_SEQ, start);
+      u_reg.write(REG_START_TS_LO, {start[25:0], 6'd0});
+      u_reg.write(REG_START_TS_HI, {26'd0, start[31:26]});
+
+      // Fill the ingress FIFO with block 2 and the held block 62 while idle
+      wait_sync(SYNC_SHORT_START);
+      release_stream();
+      core_wait(100);
+      prime_expected = prime;
+      core_tick();
+      ctl_start = 1'b1;
+
+      // Count the playing cycles and stop after a set number
+      while (ctl_status[1:0] != 2'd2)
+        core_tick();
+      playing = 0;
+      while (ctl_status[1:0] == 2'd2) begin
+        playing++;
+        if (ctl_status[7])
+          fail("ctl_status bit 7 set in a short start, the timeline may have held");
+        if (playing == SHORT_STOP + trial)
+          ctl_start = 1'b0;
+        core_tick();
+      end
+      while (ctl_status[1:0] != 2'd0)
+        core_tick();
+
+      // The first update comes after 64 playing cycles, never earlier
+      u_reg.read(REG_INC, inc);
+      u_reg.read(REG_STATUS, status);
+      below = 32'h100_0000 - inc;
+      $display("%t ns short start %0d: %0d priming and %0d playing cycles, INC 0x%07h",
+               $realtime, trial, prime, playing, inc);
+      if (playing < 64 && inc != 32'h100_0000)
+        fail($sformatf("INC 0x%07h after %0d playing cycles, RATIO 0x1000000 expected before the first update",
+                       inc, playing));
+      if (playing >= 64 && (below % SHORT_KP != 0 || below / SHORT_KP < 15 || below / SHORT_KP > 31))
+        fail($sformatf("INC 0x%07h after %0d playing cycles, one update by KP 0x%0h times -31 to -15 expected",
+                       inc, playing, SHORT_KP));
+      if (status[3])
+        fail($sformatf("STATUS bit 3 set after a short start, INC 0x%07h", inc));
+      before_seen = before_seen || playing == 63;
+      after_seen = after_seen || playing == 64;
+
+      // Status words written around the first two head advances
+      expect_desc_status(start, 32'd3, "block 0 of a short start");
+      expect_desc_status(start + 32'd1, 32'd3, "block 1 of a short start");
+      expect_desc_status(start + 32'd2, 32'd2, "block 2 of a short start");
+      expect_desc_status(start + 32'd62, 32'd0, "the malformed block 62 of a short start");
+    end
+    if (!before_seen || !after_seen)
+      fail("no short start stopped after exactly 63 and 64 playing cycles");
+    u_dac.session_active = 1'b0;
+  endtask
+
   task automatic test_restart_regs();
     logic [31:0] values [COUNTERS];
     logic [31:0] inc;
@@ -1041,6 +1177,7 @@ module mudgee_rob_tb;
     logic [31:0] status;
     logic        nonzero;
     register_map();
+    short_starts();
 
     // First start
     program_session(0);

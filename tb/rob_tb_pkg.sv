@@ -45,6 +45,9 @@ package rob_tb_pkg;
   localparam int SYNC_PROBED = 4;
   localparam int SYNC_HELD = 5;
   localparam int SYNC_MARK = 6;
+  localparam int SYNC_SHORT_START = 7;
+  localparam int SYNC_SPLIT = 8;
+  localparam int SYNC_COPIED = 9;
 
   // Session words of config.hex
   localparam int SESSION_BASE = 16;
@@ -76,6 +79,8 @@ package rob_tb_pkg;
   // Run words of config.hex
   localparam int W_MAGIC = 0;
   localparam int W_SESSIONS = 1;
+  localparam int W_TRIAL_SEQ = 2;
+  localparam int W_SHORT_STARTS = 3;
   localparam int W_WATCHDOG_US = 4;
   localparam int W_GAP = 5;
   localparam int W_SEED = 6;

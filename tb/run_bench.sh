@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 threads=${THREADS:-4}
