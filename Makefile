@@ -5,30 +5,27 @@ CONFIG := signoff/mudgee_rob.toml
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci check-lock check-bench check-early check-floorplan model bench signoff clean
+.PHONY: all ci check-lock check-bench check-early clean
 
 all: place
 
 include flow/flow.mk
--include tb/bench.mk
--include model/murphi/murphi.mk
+include tb/bench.mk
+include model/murphi/murphi.mk
 include tb/xcheck.mk
 
 # Run the checks that every landing must pass
-ci: check-bench reset-xcheck flow-ci check-early check-floorplan
+ci: check-bench reset-xcheck flow-ci check-early
 	@echo "ci: every check passed"
 
 check-lock:
 	signoff lock
 
 check-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 check-early: flow-ci
 	signoff run $(CONFIG) --early $(CI_ODB) --out build/signoff/ci-early
-
-check-floorplan: flow-ci
-	python3 scripts/check_floorplan.py --odb $(CI_ODB)
 
 clean:
 	rm -rf build/*

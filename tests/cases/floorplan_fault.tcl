@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2000.0}]
 place_pin -pin_name rst_core_n -layer met2 -location [list [expr {$middle + 100.23}] [expr {[$die yMax] / 1000.0}]] \
-    -pin_size {0.3 0.8}
+    -pin_size {0.3 0.8} -force_to_die_boundary
 puts "fault: rst_core_n moved to the north edge"
 
 # Narrow the first gap of the south row to 30 um

@@ -1,0 +1,126 @@
+# Mudgee-ROB functional mode
+
+# Clocks
+create_clock -name clk_core -period 12.698 [get_ports clk_core]
+create_clock -name clk_stor -period 13.333 [get_ports clk_stor]
+create_clock -name clk_dac -period 16.276 [get_ports clk_dac]
+create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.381 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.400 [get_clocks clk_stor]
+set_clock_uncertainty -setup 0.489 [get_clocks clk_dac]
+set_clock_uncertainty -setup 1.200 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Functional operation keeps scan shift and the reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their own delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# Transition limit
+# No cell meets the SRAMs' 0.04 ns limit on addr and wmask. The flow reads
+# their view without it, and this limit, the view's default for its other
+# inputs, holds those pins instead (OpenSTA sets it for the whole design).
+set_max_transition 0.5 [current_design]
+
+# Port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+# Storage stream, west edge
+set storage [at_mean_arrival clk_stor]
+set_input_delay {*}$storage -max 6.0 [get_ports {stor_tdata[*] stor_tvalid stor_tlast}]
+set_input_delay {*}$storage -min 0.0 [get_ports {stor_tdata[*] stor_tvalid stor_tlast}]
+set_output_delay {*}$storage -max 6.0 [get_ports stor_tready]
+set_output_delay {*}$storage -min 0.0 [get_ports stor_tready]
+
+# DAC samples, east edge
+set dac [at_mean_arrival clk_dac]
+set_output_delay {*}$dac -max 8.1 [get_ports {dac_sample0[*] dac_sample1[*] dac_valid}]
+set_output_delay {*}$dac -min 0.0 [get_ports {dac_sample0[*] dac_sample1[*] dac_valid}]
+
+# Register port, south edge
+set register [at_mean_arrival clk_reg]
+set_input_delay {*}$register -max 16.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 16.0 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay {*}$register -min 0.0 [get_ports {reg_rdata[*] reg_ack}]
+
+# Start and status, south edge
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 5.7 [get_ports ctl_start]
+set_input_delay {*}$core -min 0.0 [get_ports ctl_start]
+set_output_delay {*}$core -max 5.7 [get_ports {ctl_status[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {ctl_status[*]}]
+
+# Scan chains, 20% of each domain's period
+# Chains 0 to 4 hold clk_core flops, 5 clk_stor, 6 clk_dac and 7 clk_reg.
+set_input_delay {*}$core -max 2.540 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_output_delay {*}$core -max 2.540 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$storage -max 2.667 [get_ports {scan_in[5]}]
+set_input_delay {*}$storage -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$storage -max 2.667 [get_ports {scan_out[5]}]
+set_output_delay {*}$storage -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay {*}$dac -max 3.256 [get_ports {scan_in[6]}]
+set_input_delay {*}$dac -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$dac -max 3.256 [get_ports {scan_out[6]}]
+set_output_delay {*}$dac -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay {*}$register -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
+
+# Resets
+# Each reset is asserted asynchronously and released through a synchronizer
+# of its domain, so it has no input delay. The bound of one clk_core period
+# brings an assertion to every synchronizer it reaches, both sides of each
+# FIFO included, within a cycle of the fastest clock.
+set_max_delay 12.698 -ignore_clock_latency -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n}]
+
+# Crossings
+# Each crossing is bounded by the period of the clock that launches it, with
+# latency ignored, and its hold is not checked. Gray pointer bits then arrive
+# within one source cycle of each other, and FIFO data settles before the
+# pointer that announces it has passed the synchronizer.
+
+# Ingress write pointer, FIFO entries and storage-side reset
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_stor] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_stor] -to [get_clocks clk_core]
+
+# Ingress read pointer and flush
+set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_stor]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_stor]
+
+# Output write pointer, FIFO pairs and flush
+set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dac]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dac]
+
+# Output read pointer, underflow count and DAC-side hold
+set_max_delay 16.276 -ignore_clock_latency -from [get_clocks clk_dac] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_core]
+
+# Register request, with address and write data held by the handshake
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Acknowledge and read data
+set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

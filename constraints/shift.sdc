@@ -1,0 +1,135 @@
+# Mudgee-ROB scan shift mode
+
+# Clocks
+# The chip drives every clock port from the 20 MHz scan clock in this mode.
+create_clock -name scan_core -period 50.0 [get_ports clk_core]
+create_clock -name scan_stor -period 50.0 [get_ports clk_stor]
+create_clock -name scan_dac -period 50.0 [get_ports clk_dac]
+create_clock -name scan_reg -period 50.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 1.500 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Test mode bypasses the reset synchronizers, so that scan controls every
+# reset. Scan enable stays free and is timed below.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their own delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# Transition limit
+# No cell meets the SRAMs' 0.04 ns limit on addr and wmask. The flow reads
+# their view without it, and this limit, the view's default for its other
+# inputs, holds those pins instead (OpenSTA sets it for the whole design).
+set_max_transition 0.5 [current_design]
+
+# Port budgets, 20% of the shift period from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival scan_core]
+set storage [at_mean_arrival scan_stor]
+set dac [at_mean_arrival scan_dac]
+set register [at_mean_arrival scan_reg]
+
+# Scan enable
+# It reaches the scan flops and clock gates of all four domains.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$storage -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$storage -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$dac -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$dac -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0.0 -add_delay [get_ports scan_en]
+
+# Scan chains
+# Chains 0 to 4 hold clk_core flops, 5 clk_stor, 6 clk_dac and 7 clk_reg.
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$storage -max 10.0 [get_ports {scan_in[5]}]
+set_input_delay {*}$storage -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$storage -max 10.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$storage -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay {*}$dac -max 10.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$dac -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$dac -max 10.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$dac -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay {*}$register -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
+
+# Storage stream, west edge
+set_input_delay {*}$storage -max 10.0 [get_ports {stor_tdata[*] stor_tvalid stor_tlast}]
+set_input_delay {*}$storage -min 0.0 [get_ports {stor_tdata[*] stor_tvalid stor_tlast}]
+set_output_delay {*}$storage -max 10.0 [get_ports stor_tready]
+set_output_delay {*}$storage -min 0.0 [get_ports stor_tready]
+
+# DAC samples, east edge
+set_output_delay {*}$dac -max 10.0 [get_ports {dac_sample0[*] dac_sample1[*] dac_valid}]
+set_output_delay {*}$dac -min 0.0 [get_ports {dac_sample0[*] dac_sample1[*] dac_valid}]
+
+# Register port, south edge
+set_input_delay {*}$register -max 10.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 10.0 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay {*}$register -min 0.0 [get_ports {reg_rdata[*] reg_ack}]
+
+# Start and status, south edge
+set_input_delay {*}$core -max 10.0 [get_ports ctl_start]
+set_input_delay {*}$core -min 0.0 [get_ports ctl_start]
+set_output_delay {*}$core -max 10.0 [get_ports {ctl_status[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {ctl_status[*]}]
+
+# Resets
+# Test mode passes each reset straight to the registers of its domain, and
+# those of the other side of each FIFO. The tester holds them steady while
+# shifting, and the bound of one shift period keeps the reset tree within a
+# cycle.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n}]
+
+# Crossings
+# The bounds of functional mode at the shift period: each crossing is bounded
+# by the period of its launching clock, with latency ignored, and its hold is
+# not checked, because the functional paths between domains stay live while
+# scan enable is low.
+
+# Ingress write pointer, FIFO entries and storage-side reset
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_stor] -to [get_clocks scan_core]
+set_false_path -hold -from [get_clocks scan_stor] -to [get_clocks scan_core]
+
+# Ingress read pointer and flush
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_stor]
+set_false_path -hold -from [get_clocks scan_core] -to [get_clocks scan_stor]
+
+# Output write pointer, FIFO pairs and flush
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_dac]
+set_false_path -hold -from [get_clocks scan_core] -to [get_clocks scan_dac]
+
+# Output read pointer, underflow count and DAC-side hold
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_dac] -to [get_clocks scan_core]
+set_false_path -hold -from [get_clocks scan_dac] -to [get_clocks scan_core]
+
+# Register request, with address and write data held by the handshake
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_reg] -to [get_clocks scan_core]
+set_false_path -hold -from [get_clocks scan_reg] -to [get_clocks scan_core]
+
+# Acknowledge and read data
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_reg]
+set_false_path -hold -from [get_clocks scan_core] -to [get_clocks scan_reg]

@@ -1,0 +1,235 @@
+Mudgee-ROB physical flow
+========================
+
+The block is synthesized by ORFS and then carried through the team's own
+OpenROAD stages: floorplan, power grid, scan flops, global placement and
+placement. Each stage reads the database of the stage before it and writes
+its own under ``build/flow/``. This page tells you how to run the flow and
+how its sizes were derived. Results of each run are kept in ``runs/``.
+
+Running the flow
+----------------
+
+Run these targets from the root of the checkout. Each one builds the stages
+it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make synth``
+     - Synthesizes the RTL with ORFS into ``build/synth/mudgee_rob.v`` and
+       writes cells per unit and flops per clock domain to
+       ``build/synth/cells_by_unit.txt``.
+   * - ``make floorplan``
+     - Runs the floorplan, power grid and scan flop stages.
+   * - ``make place``
+     - Runs global placement and placement, writes the timing reports and a
+       layout picture to ``build/flow/reports/``, and checks the floorplan
+       rules on the placed design.
+   * - ``make flow-ci``
+     - Runs through global placement, then checks both modes' constraints
+       and the floorplan rules. CI runs this target.
+   * - ``make floorplan-check-fails``
+     - Edits a copy of the global placement so that it breaks three rules,
+       and passes only if the floorplan check names all three.
+
+OpenROAD runs with ``THREADS`` threads, 4 unless you set it. A stage is run
+again when the content of its inputs changes, whatever their dates. Each
+stage keeps a hash of its scripts, its constraints and the hash of the stage
+before it in ``build/flow/stamps/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+   * - synthesis (ORFS)
+     - ``flow/synth/config.mk``
+     - ``build/synth/mudgee_rob.v``
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``1_floorplan.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``2_pdn.odb``
+   * - scan flops
+     - ``flow/scan_replace.tcl``
+     - ``3_scan.odb``
+   * - global placement
+     - ``flow/global_place.tcl``
+     - ``4_1_global.odb``
+   * - placement
+     - ``flow/place.tcl``
+     - ``4_place.odb``
+
+The SRAM views that the flow reads are run-time copies made by
+``flow/macro_views.py`` in ``build/flow/views/``. The Liberty copies lack the
+0.04 ns transition limit on ``addr`` and ``wmask``, and the LEF copies carry
+``ANTENNAGATEAREA 0.06`` on every input pin.
+
+Synthesis
+---------
+
+ORFS synthesizes with the slang frontend and keeps the hierarchy of the
+units, so that cells can be counted per unit and equal registers of
+different banks or lanes are never merged. ABC maps with the area script,
+which maps for delay with buffering, with no adder map and with Yosys's own
+ABC pass skipped. The clock period given to ABC is that of clk_core.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized from the estimate of 0.5 mm2 of cells, scan flops and
+taps included, that the specification gives in Sizes and margins, and the 2.467 mm2 of the nine macros, at 48%
+utilization in a 1.5:1 rectangle. The script reads the macro sizes from
+their LEFs and rounds the core to whole rows and sites.
+
+.. code-block:: text
+
+   core area   (2.467 + 0.5) / 0.48          = 6.181 mm2
+   height      sqrt(6.181 mm2 / 1.5)         = 2,029.12 um (746 rows)
+   width       1.5 x height                  = 3,043.82 um
+   die         core + 10.12 um and 10.88 um on each side
+
+The die margin of 22 sites and 4 rows leaves room to reach the pins.
+
+Banks and regions
+~~~~~~~~~~~~~~~~~
+
+Four banks, three gaps of 60 um and 20 um east of the last bank take
+2,932.4 um, and the west corridor takes the rest of the width, 111.3 um.
+From the north edge down there are a band of 70 um, the north row in MX, a
+read channel of 160 um and the south row in R0. That leaves a south region
+of 966 um for the logic. The banks are placed by ``place_macro``, which moves
+each by up to a fraction of a micron onto the routing tracks.
+
+Each bank's ``dout1``, ``clk1``, ``addr1[1:0]`` and ``csb1`` lie on the
+north edge of its LEF (``csb1`` at the top of the east face), and port 0 on
+the south edge and the west face. In R0 the south row therefore reads into
+the channel and writes toward the south region, and in MX the north row
+reads into the channel and writes toward the band. The row bits
+``addr1[8:2]`` sit at the south end of the east face and on the south edge,
+next to port 0, as the specification's Floorplan section expects.
+
+The descriptor macro stands in R0 with its lower left corner 300 um east of
+the core's west edge and 120 um above its south edge. The ingress keeps a
+column to its west, and the strip below holds the write port's registers
+facing its south pins.
+
+Rows stop 5 um short of every macro. The gaps between banks, the strip east
+of the last bank and the west corridor carry soft placement blockages, so
+global placement keeps logic out of them while buffers can still be
+legalized there.
+
+Pins
+~~~~
+
+Pins are placed by script, four met3 tracks apart on the west and east
+edges and six met2 tracks apart on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, level with the middle of the south region
+     - ``stor_tdata``, ``stor_tvalid``, ``clk_stor``, ``rst_stor_n``,
+       ``stor_tlast``, ``stor_tready``
+   * - east, level with the middle of the south region
+     - ``dac_sample0``, ``dac_valid``, ``clk_dac``, ``rst_dac_n``,
+       ``dac_sample1``
+   * - south, middle
+     - ``clk_core`` at the middle with ``rst_core_n`` beside it, the register
+       port and ``scan_in[7]``/``scan_out[7]`` to the west, ``ctl_start``,
+       ``ctl_status``, ``scan_en``, ``test_mode`` and chains 0 to 4 to the
+       east
+   * - south, ends
+     - chain 5 150 um from the west end, chain 6 150 um from the east end
+
+Power grid
+----------
+
+Rails on met1 follow the rows, with met4 straps of 1.6 um every 27.14 um and
+met5 straps of 1.6 um every 27.2 um. The met5 straps are the block's supply
+pins. Over each macro the met5 straps drop onto the macro's met4 ring bars,
+about 15 times on each bar, which is why no macro may be turned by 90
+degrees. The SRAM supplies ``vccd1`` and ``vssd1`` join VDD and VSS by
+``global_connect``, and ``check_power_grid`` must pass on both nets before
+the stage writes its database.
+
+Scan
+----
+
+Every flip-flop, enable flops included, is rebuilt as the kit's scan twin of
+the same drive under its own name. SCE joins ``scan_en``. SCD takes the
+flop's own output until the chains are stitched by location after
+placement. Chains are allotted as the specification states, from the flop
+counts of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - chains
+     - scan ports
+   * - clk_core
+     - 6,543
+     - 5
+     - 0 to 4
+   * - clk_stor
+     - 1,198
+     - 1
+     - 5
+   * - clk_dac
+     - 103
+     - 1
+     - 6
+   * - clk_reg
+     - 122
+     - 1
+     - 7
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 55%, since the
+logic covers little of the free area. The synthesis buffers are removed
+first and every port gets a ``buf_4``. Placement then repairs slew,
+capacitance and fanout, legalizes, repairs setup with the slow and fast
+corners loaded together, and legalizes again. Hold is repaired after the
+clock tree. Signals route on met1 to met4 and clocks on met3 and met4.
+
+The flow reads ``constraints/func.sdc`` and then frees ``scan_en`` with an
+input delay on clk_core, so that its net to every scan flop is buffered and
+the shift paths are timed. Sign-off holds it at 0 in functional mode.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes.
+The SDC sets a maximum transition of 0.5 ns on the whole design, because
+OpenSTA takes no limit on a pin. This holds the SRAM address and mask pins,
+whose own 0.04 ns limit no cell meets, to the limit that the SRAM view gives
+its other inputs.
+
+Checks
+------
+
+``make flow-ci`` fails on an unconstrained endpoint, a query in either SDC
+that matches nothing, a timing exception that covers no path, an illegal
+macro, or a supply pin that is not on VDD or VSS. The power grid stage fails
+on its own when ``check_power_grid`` finds a supply shape or pin that the
+grid does not reach.
+
+``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and
+scan rules and prints each rule with its figure. Utilization is read from
+the scan stage's database, before any repair, as the specification defines
+it. The chain count is reported as not checked until the chains are
+stitched.

@@ -1,0 +1,132 @@
+# Mudgee-ROB flow through placement
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+THREADS ?= 4
+PYTHON_EXE ?= python3
+
+SYNTH_BUILD := $(PROJECT_ROOT)/build/synth
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+MACRO_VIEWS := $(FLOW_BUILD)/views
+STAMPS := $(FLOW_BUILD)/stamps
+SYNTH_NETLIST := $(SYNTH_BUILD)/mudgee_rob.v
+CI_ODB := $(FLOW_BUILD)/4_1_global.odb
+ORFS_RESULTS := $(SYNTH_BUILD)/orfs/results/sky130hd/mudgee_rob/base
+
+FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	SYNTH_BUILD=$(SYNTH_BUILD) FLOW_BUILD=$(FLOW_BUILD) MACRO_VIEWS=$(MACRO_VIEWS) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST)
+OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-fails FORCE
+
+# Stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds a hash of its stage's inputs, upstream stamps included, and
+# is rewritten only when that hash changes.
+define update_stamp
+	@mkdir -p $(STAMPS)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+endef
+
+# SRAM views
+VIEW_INPUTS := $(PROJECT_ROOT)/flow/macro_views.py \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib) \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
+
+$(STAMPS)/views: FORCE
+	$(call update_stamp,$(VIEW_INPUTS))
+
+$(MACRO_VIEWS)/done: $(STAMPS)/views
+	python3 $(PROJECT_ROOT)/flow/macro_views.py $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(MACRO_VIEWS)
+	touch $@
+
+# Synthesis
+# ORFS runs synthesis alone, from a clean work folder each time.
+SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/flow/synth/config.mk \
+	$(PROJECT_ROOT)/flow/synth/count_cells.tcl $(STAMPS)/views
+
+$(STAMPS)/synth: $(MACRO_VIEWS)/done FORCE
+	$(call update_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_BUILD)/orfs
+	mkdir -p $(SYNTH_BUILD)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/synth/config.mk \
+		WORK_HOME=$(SYNTH_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) MACRO_VIEWS=$(MACRO_VIEWS) \
+		NUM_CORES=$(THREADS) $(ORFS_RESULTS)/1_2_yosys.v
+	$(FLOW_ENV) SYNTH_NETLIST=$(ORFS_RESULTS)/1_2_yosys.v openroad -threads $(THREADS) -no_init -exit \
+		$(PROJECT_ROOT)/flow/synth/count_cells.tcl
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, power grid and scan flops
+FLOORPLAN_INPUTS = $(PROJECT_ROOT)/flow/floorplan.tcl $(PROJECT_ROOT)/flow/load.tcl \
+	$(PROJECT_ROOT)/constraints/func.sdc $(SYNTH_NETLIST) $(STAMPS)/views
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/1_floorplan.log $(PROJECT_ROOT)/flow/floorplan.tcl
+
+$(STAMPS)/pdn: $(FLOW_BUILD)/1_floorplan.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/pdn.tcl $(STAMPS)/floorplan)
+
+$(FLOW_BUILD)/2_pdn.odb: $(STAMPS)/pdn
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/2_pdn.log $(PROJECT_ROOT)/flow/pdn.tcl
+
+$(STAMPS)/scan: $(FLOW_BUILD)/2_pdn.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/scan_replace.tcl $(STAMPS)/pdn)
+
+$(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/3_scan.log $(PROJECT_ROOT)/flow/scan_replace.tcl
+
+floorplan: $(FLOW_BUILD)/3_scan.odb
+
+# Placement
+# Global placement is a stage of its own, since CI stops there.
+$(STAMPS)/global: $(FLOW_BUILD)/3_scan.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/global_place.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/scan)
+
+$(FLOW_BUILD)/4_1_global.odb: $(STAMPS)/global
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/4_1_global.log $(PROJECT_ROOT)/flow/global_place.tcl
+
+$(STAMPS)/place: $(FLOW_BUILD)/4_1_global.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/place.tcl $(PROJECT_ROOT)/flow/report_paths.tcl $(STAMPS)/global)
+
+$(FLOW_BUILD)/4_place.odb: $(STAMPS)/place
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/4_place.log $(PROJECT_ROOT)/flow/place.tcl
+
+place: $(FLOW_BUILD)/4_place.odb
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/layout_picture.py $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/reports/placed.png \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		$(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+	CHECK_DB=$(FLOW_BUILD)/4_place.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Floorplan and scan rules
+floorplan-check: $(CI_ODB)
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Show once that the rules catch a fault
+# A copy of the placement in build/ gets a turned descriptor macro, a reset
+# on the north edge and a narrow gap, and the check must name all three.
+floorplan-check-fails: $(CI_ODB)
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/tests/cases/floorplan_fault.tcl
+	if CHECK_DB=$(FLOW_BUILD)/fault/4_1_global.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/fault/check.log; then echo "floorplan-check: the faulty copy passed"; exit 1; fi
+	grep "FAIL.*not turned by 90" $(FLOW_BUILD)/fault/check.log
+	grep "FAIL.*rst_core_n on north" $(FLOW_BUILD)/fault/check.log
+	grep "FAIL  south row gaps" $(FLOW_BUILD)/fault/check.log
+	@echo "floorplan-check: the faulty copy fails as it should"
+
+# CI: through global placement
+flow-ci: $(CI_ODB)
+	CHECK_MODE=func $(OPENROAD_RUN) $(PROJECT_ROOT)/flow/ci_checks.tcl
+	CHECK_MODE=shift $(OPENROAD_RUN) $(PROJECT_ROOT)/flow/ci_checks.tcl
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+FORCE:

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# Layout picture of a placed DEF
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit("usage: layout_picture.py DEF PNG LEF...")
+    def_path, png_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+    # Read the DEF with cell outlines from the LEF, ignoring its FOREIGN cells
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    # LEF paths count from the DEF's folder unless absolute
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE"
+    config.produce_placement_blockages = True
+    config.placement_blockage_layer = "BLOCKAGE"
+    config.produce_special_routing = False
+
+    view = lay.LayoutView()
+    view.set_config("grid-visible", "false")
+    view.load_layout(def_path, options, True)
+    view.max_hier()
+
+    # Leave out the taps, which would cover every row at this scale
+    layout = view.cellview(0).layout()
+    for cell in layout.each_cell():
+        if "tapvpwrvgnd" in cell.name:
+            cell.clear()
+
+    # Drop the die area, which the reader puts on the outline layer too
+    outline = layout.find_layer("OUTLINE")
+    if outline is None:
+        sys.exit("layout_picture: no outline layer in the DEF")
+    layout.top_cell().shapes(outline).clear()
+    view.add_missing_layers()
+
+    # Show outlines, blockages and pins only
+    for layer in view.each_layer():
+        name = layer.source_name or layer.name or ""
+        keep = name.startswith(("OUTLINE", "BLOCKAGE", "met2.PIN", "met3.PIN"))
+        layer.visible = keep
+        if name.startswith("OUTLINE"):
+            layer.fill_color = 0x80b0ff
+            layer.frame_color = 0x80b0ff
+            layer.dither_pattern = 0
+        elif name.startswith("BLOCKAGE"):
+            layer.fill_color = 0xe0a020
+            layer.frame_color = 0xe0a020
+            layer.dither_pattern = 5
+
+    view.zoom_fit()
+    view.save_image(png_path, 900, 620)
+    print(f"layout_picture: wrote {png_path}")
+
+
+if __name__ == "__main__":
+    main()
