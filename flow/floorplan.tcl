@@ -35,12 +35,23 @@ set descriptor_width [microns [[$descriptor getMaster] getWidth]]
 set descriptor_height [microns [[$descriptor getMaster] getHeight]]
 
 # Size the core
-# 48% of the core holds the macros and the estimate, made before synthesis,
-# of 0.5 mm2 of cells with scan flops and taps, in a 1.5:1 rectangle. The
-# estimate stands until RTL freeze.
+# 48% of the core holds the macros and every standard cell with its scan
+# twin in place of each flop, plus the taps, in a 1.5:1 rectangle. Taps
+# take about one point of the core. The outline follows the netlist until
+# RTL freeze fixes it.
 set macro_area [expr {8 * $bank_width * $bank_height + $descriptor_width * $descriptor_height}]
-set cell_estimate 500000.0
-set core_area [expr {($macro_area + $cell_estimate) / 0.48}]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [$master getName] -> kind]} {
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__s$kind]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set tap_share 0.010
+set core_area [expr {($macro_area + $cell_area) / (0.48 - $tap_share)}]
+puts [format "floorplan: cells with scan twins %.0f um2" $cell_area]
 set core_height [expr {round(sqrt($core_area / 1.5) / $row_height) * $row_height}]
 set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
 puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um" $macro_area $core_width $core_height]
