@@ -31,9 +31,13 @@ it needs.
    * - ``make flow-ci``
      - Runs through global placement, then checks both modes' constraints
        and the floorplan rules. CI runs this target.
+   * - ``make floorplan-check``
+     - Checks the floorplan rules on the global placement.
    * - ``make floorplan-check-fails``
      - Edits a copy of the global placement so that it breaks three rules,
-       and passes only if the floorplan check names all three.
+       and passes only if the floorplan check names all three. The edits
+       are made by ``tests/cases/floorplan_fault.tcl`` in a copy under
+       ``build/flow/fault/``.
 
 OpenROAD runs with ``THREADS`` threads, 4 unless you set it. A stage is run
 again when the content of its inputs changes, whatever their dates. Each
@@ -85,17 +89,22 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the estimate of 0.5 mm2 of cells, scan flops and
-taps included, that the specification gives in Sizes and margins, and the 2.467 mm2 of the nine macros, at 48%
-utilization in a 1.5:1 rectangle. The script reads the macro sizes from
-their LEFs and rounds the core to whole rows and sites.
+The core holds the 2.467 mm2 of the nine macros and every standard cell of
+the netlist, each flop counted as its scan twin, at 48% utilization less one
+point for the taps, in a 1.5:1 rectangle. The script reads the sizes from
+the LEFs and rounds the core to whole rows and sites. The outline follows
+the netlist until RTL freeze fixes it. For the present netlist:
 
 .. code-block:: text
 
-   core area   (2.467 + 0.5) / 0.48          = 6.181 mm2
-   height      sqrt(6.181 mm2 / 1.5)         = 2,029.12 um (746 rows)
-   width       1.5 x height                  = 3,043.82 um
+   cells       with scan twins                       0.695 mm2
+   core area   (2.467 + 0.695) / (0.48 - 0.01)     = 6.728 mm2
+   height      sqrt(6.728 mm2 / 1.5)               = 2,118.88 um (779 rows)
+   width       1.5 x height                        = 3,178.14 um
    die         core + 10.12 um and 10.88 um on each side
+
+The specification's estimate of 0.5 mm2 of cells gave a core of 3,044 x
+2,029 um, which the first synthesis filled to 52.2%.
 
 The die margin of 22 sites and 4 rows leaves room to reach the pins.
 
@@ -103,10 +112,10 @@ Banks and regions
 ~~~~~~~~~~~~~~~~~
 
 Four banks, three gaps of 60 um and 20 um east of the last bank take
-2,932.4 um, and the west corridor takes the rest of the width, 111.3 um.
-From the north edge down there are a band of 70 um, the north row in MX, a
-read channel of 160 um and the south row in R0. That leaves a south region
-of 966 um for the logic. The banks are placed by ``place_macro``, which moves
+2,932.4 um, and the west corridor takes the rest of the width, at least
+100 um and 245.6 um for the present netlist. From the north edge down there
+are a band of 70 um, the north row in MX, a read channel of 160 um and the
+south row in R0. That leaves a south region of 1,055 um for the logic. The banks are placed by ``place_macro``, which moves
 each by up to a fraction of a micron onto the routing tracks.
 
 Each bank's ``dout1``, ``clk1``, ``addr1[1:0]`` and ``csb1`` lie on the
@@ -199,9 +208,14 @@ counts of the first synthesis.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 55%, since the
-logic covers little of the free area. The synthesis buffers are removed
-first and every port gets a ``buf_4``. Placement then repairs slew,
+Before global placement, the registers that each bank's ``dout1`` pins
+drive are fixed in the first two full rows of the channel beside that bank,
+each at its pin's x where the row is free, with their clock gate in the
+second row. They then stand 5 to 11 um from the read edge and hang from one
+gate, as the capture rule of the specification requires. Global placement
+is timing driven at a target density of 55%, since the logic covers little
+of the free area. The synthesis buffers are removed first and every port
+gets a ``buf_4``. Placement then repairs slew,
 capacitance and fanout, legalizes, repairs setup with the slow and fast
 corners loaded together, and legalizes again. Hold is repaired after the
 clock tree. Signals route on met1 to met4 and clocks on met3 and met4.
@@ -229,7 +243,11 @@ on its own when ``check_power_grid`` finds a supply shape or pin that the
 grid does not reach.
 
 ``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and
-scan rules and prints each rule with its figure. Utilization is read from
-the scan stage's database, before any repair, as the specification defines
-it. The chain count is reported as not checked until the chains are
-stitched.
+scan rules and prints each rule with its figure, among them that every
+register reached by a bank's read data stands within 80 um of its read edge.
+Utilization is read from the scan stage's database, before any repair, as
+the specification defines it. A failing rule is printed but lets the check
+pass when ``signoff/pending`` has a row for its section, keyed
+``floorplan_`` and the section name (for example ``floorplan_utilization``).
+A row whose section holds no failure makes the check fail. The chain count
+is reported as not checked until the chains are stitched.

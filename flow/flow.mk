@@ -113,7 +113,8 @@ floorplan-check: $(CI_ODB)
 
 # Show once that the rules catch a fault
 # A copy of the placement in build/ gets a turned descriptor macro, a reset
-# on the north edge and a narrow gap, and the check must name all three.
+# on the north edge, a narrow gap and a capture register far from its bank,
+# and the check must name all four.
 floorplan-check-fails: $(CI_ODB)
 	$(OPENROAD_RUN) $(PROJECT_ROOT)/tests/cases/floorplan_fault.tcl
 	if CHECK_DB=$(FLOW_BUILD)/fault/4_1_global.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
@@ -121,6 +122,7 @@ floorplan-check-fails: $(CI_ODB)
 	grep "FAIL.*not turned by 90" $(FLOW_BUILD)/fault/check.log
 	grep "FAIL.*rst_core_n on north" $(FLOW_BUILD)/fault/check.log
 	grep "FAIL  south row gaps" $(FLOW_BUILD)/fault/check.log
+	grep "FAIL.*1 of 32 capture registers away" $(FLOW_BUILD)/fault/check.log
 	@echo "floorplan-check: the faulty copy fails as it should"
 
 # CI: through global placement

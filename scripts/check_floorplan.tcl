@@ -139,6 +139,47 @@ foreach bank $banks {
     rule [expr {$read_faces && $write_faces}] "[$bank getName]: dout1 on the channel edge, din0 on the far edge"
 }
 
+# Capture registers
+# Every register that a bank's read data reaches, through repair buffers,
+# stands within 80 um of that bank's read edge and inside its width.
+section capture
+proc capture_flops {bank} {
+    set flops {}
+    set nets {}
+    foreach iterm [$bank getITerms] {
+        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+foreach bank $banks {
+    set box [$bank getBBox]
+    set edge [expr {[$bank getOrient] eq "R0" ? [$box yMax] : [$box yMin]}]
+    set far 0
+    set flops [capture_flops $bank]
+    foreach flop $flops {
+        set cell [$flop getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || abs($y - $edge) > 80000} { incr far }
+    }
+    rule [expr {[llength $flops] > 0 && $far == 0}] \
+        "[$bank getName]: $far of [llength $flops] capture registers away from the read edge"
+}
+
 # Descriptor macro
 section descriptor
 foreach macro $descriptors {

@@ -34,5 +34,19 @@ $lowest setPlacementStatus PLACED
 $lowest setLocation [expr {$lowest_x + 30000}] $lowest_y
 puts "fault: [$lowest getName] moved 30 um east"
 
+# Move one capture register of the first bank 300 um from its read edge
+set bank [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8" ? [$inst getName] : [continue]}
+}]] 0]
+set dout [[[$block findInst $bank] findITerm dout1\[0\]] getNet]
+foreach load [$dout getITerms] {
+    set flop [$load getInst]
+    if {[$load isInputSignal] && [string match *df* [[$flop getMaster] getName]]} break
+}
+$flop setPlacementStatus PLACED
+lassign [$flop getLocation] x y
+$flop setLocation $x [expr {$y - 300000}]
+puts "fault: [$flop getName] moved 300 um south"
+
 file mkdir $::env(FLOW_BUILD)/fault
 write_db $::env(FLOW_BUILD)/fault/4_1_global.odb
