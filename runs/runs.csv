@@ -6,3 +6,4 @@ place-3,2026-12-22,flow of bcf1a08,global route estimate,-0.055,-0.155,0.058,3,,
 ci-1,2026-12-22,bcf1a08,global placement (CI),,,,,,,floorplan check failed: utilization 52.2% against 48%
 ci-2,2026-12-22,55c0484,global placement (CI),,,,,,,utilization 48.0%; floorplan check failed on a 245.7 um corridor; passes with the corridor rule of the next commit
 place-4,2026-12-22,uncommitted flow of 0589abd with capture registers fixed,global route estimate,-0.152,-1.118,0.073,3,,952265,capture registers beside their banks; bank read 5.03 ns; 16 farrow endpoints
+ci-3,2026-12-22,09d05a5,global placement (CI),,,,,,,whole make ci passed in a clean clone in 36 minutes; capture rule and its fault case pass

@@ -30,22 +30,21 @@ routed or signed off. The outline is not frozen yet.
 | cell count | 105,148 cells at the first synthesis against a plan of about 38,000; the Farrow lanes take 66,465. A rewrite of the lane with hand-built partial-product trees took them to 28,173 cells, bit-exact, but Icarus Verilog cannot compile its table parameters, so it is not in the design yet |
 | interpolator lanes | two, fixed in the RTL rather than set by a `LANES` parameter. One lane would come nearer the planned cell count, but the capacity goal of 1.99 samples per core cycle needs two |
 | west corridor | 245.7 um on the present outline, against about 100 um planned, because the outline grows with the netlist; the floorplan check holds only its floor of 100 um until RTL freeze |
-| capture registers | in place-3 the placer pulled the end banks' capture registers up to 737 um from their read edge; the bank read still had 2.49 ns of slack |
+| setup after placement | run place-4: -0.152 ns at ss in 16 Farrow endpoints, fed by the reader's unregistered history multiplexer |
 | skew script with the capture check of the second review | not built |
 | one surviving mutant | `rob_descriptor.sv:92`, the fourth entry of the status queue, which no sequence reachable at the ports is known to fill while the queue also drains |
 
-The CI command passed in parts on commit `55c0484` with the corridor rule
-of the commit after it: signoff's function checks, the reset X check, the
-flow's own checks through global placement, the floorplan check and
-signoff's early run. It was not run again whole after that last change.
+The whole CI command (`make ci THREADS=8`) passed on commit `09d05a5` in a
+clean clone, in 36 minutes. Each bank's capture registers are now placed
+beside its read edge (run place-4, runs/place_4.rst), which the floorplan
+check holds.
 
 ## Targets against results
 
 Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `33b1541`. Layout figures come from run place-3 (runs/place_3.rst),
-the flow of commit `bcf1a08` on the same RTL, with the earlier outline of
-3,044 x 2,029 um. Since then the outline follows the netlist, 3,178 x 2,119 um
-for the present one, and place-3 has not been repeated on it. Every figure
+on commit `33b1541`, repeated by CI on `09d05a5`. Layout figures come from
+run place-4 (runs/place_4.rst), the flow of commit `09d05a5` on the same
+RTL, with the outline of 3,178 x 2,119 um that follows the present netlist. Every figure
 that rests on the SRAMs' typical-only timing view is an estimate.
 
 | target | limit | result | run |
@@ -55,10 +54,10 @@ that rests on the SRAMs' typical-only timing view is an estimate.
 | bench runs | every run passes | 12 of 12 | signoff `--only bench` |
 | line and branch coverage | at least 90% | passes | signoff `--only coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff `--only mutants` |
-| setup slack at ss_100C_1v60 after placement | within 0.63 ns of 0 at this stage | -0.055 ns (estimate) | place-3 |
-| hold slack at ff_n40C_1v95 after placement, ideal clocks | 0 or more | +0.058 ns (estimate) | place-3 |
-| global route overflow estimate | 0 | 3 gcells at the descriptor's read edge | place-3 |
-| standard-cell area after placement | about 0.5 mm2 planned | 0.943 mm2 | place-3 |
+| setup slack at ss_100C_1v60 after placement | within 0.63 ns of 0 at this stage | -0.152 ns (estimate) | place-4 |
+| hold slack at ff_n40C_1v95 after placement, ideal clocks | 0 or more | +0.073 ns (estimate) | place-4 |
+| global route overflow estimate | 0 | 3 gcells, two at the descriptor's read edge | place-4 |
+| standard-cell area after placement | about 0.5 mm2 planned | 0.952 mm2 | place-4 |
 | utilization, macros and cells with scan flops and taps | 48% | 48.0% (52.2% on the earlier outline) | ci-2, runs/outline_1.rst |
 | setup and hold after routing, both modes, ss and ff | 0 or more | not run | |
 | clk_core insertion delay and unscheduled skew | 3.5 ns and 0.7 ns | not run | |
