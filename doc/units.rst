@@ -320,7 +320,7 @@ Playback side
 
 ``rob_reader``, ``rob_farrow`` and ``rob_rate`` run on clk_core with
 ``clk`` and ``rst_n``, the core reset after its synchronizer. ``rob_farrow``
-also takes ``scan_en`` as the test enable of its eight clock gates. It drops
+also takes ``scan_en`` as the test enable of its seven clock gates. It drops
 the runs in its pipeline when ``playing`` is low or ``dac_hold`` is high,
 because the output FIFO takes no pair then.
 ``rob_reader`` contains ``rob_fill``, and ``rob_farrow`` contains two
@@ -329,8 +329,8 @@ because the output FIFO takes no pair then.
 The reader hands each run to the interpolator through the signals below.
 They come from registers through the run decision and the history
 multiplexers, so they are not registered. ``rob_farrow`` registers them in
-the first stage of its pipeline, and the pair leaves 8 cycles after the run
-unless the pipeline stalls.
+the first stage of its pipeline, behind nothing but the tap select of lane 1,
+and the pair leaves 7 cycles after the run unless the pipeline stalls.
 
 .. list-table::
    :header-rows: 1

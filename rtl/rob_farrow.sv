@@ -20,9 +20,9 @@ module rob_farrow (
   logic        flush;
   logic        wrote_last;
   logic [5:0]  pairs_held;
-  logic [8:1]  stage_valid;
-  logic [8:1]  stage_enable;
-  logic [8:1]  stage_clock;
+  logic [7:1]  stage_valid;
+  logic [7:1]  stage_enable;
+  logic [7:1]  stage_clock;
   logic [31:0] lane1_a;
   logic [31:0] lane1_b;
   logic [31:0] lane1_c;
@@ -40,7 +40,7 @@ module rob_farrow (
       wrote_last <= pair_valid;
 
   assign pairs_held = 6'(fifo_fill) + 6'(wrote_last);
-  assign stall = stage_valid[8] & (pairs_held >= 6'd16);
+  assign stall = stage_valid[7] & (pairs_held >= 6'd16);
 
   // Track a run through the stages
   // Pairs still in the pipeline are dropped when playing stops or the DAC
@@ -53,10 +53,10 @@ module rob_farrow (
     else if (flush)
       stage_valid <= '0;
     else if (!stall)
-      stage_valid <= {stage_valid[7:1], run};
+      stage_valid <= {stage_valid[6:1], run};
 
   // Gate each stage on the run that enters it
-  assign stage_enable = {stage_valid[7:1], run} & {8{~stall}};
+  assign stage_enable = {stage_valid[6:1], run} & {7{~stall}};
 
   rob_clock_gate gate1 (.clk(clk), .enable(stage_enable[1]), .test_enable(scan_en), .gated_clk(stage_clock[1]));
   rob_clock_gate gate2 (.clk(clk), .enable(stage_enable[2]), .test_enable(scan_en), .gated_clk(stage_clock[2]));
@@ -65,7 +65,6 @@ module rob_farrow (
   rob_clock_gate gate5 (.clk(clk), .enable(stage_enable[5]), .test_enable(scan_en), .gated_clk(stage_clock[5]));
   rob_clock_gate gate6 (.clk(clk), .enable(stage_enable[6]), .test_enable(scan_en), .gated_clk(stage_clock[6]));
   rob_clock_gate gate7 (.clk(clk), .enable(stage_enable[7]), .test_enable(scan_en), .gated_clk(stage_clock[7]));
-  rob_clock_gate gate8 (.clk(clk), .enable(stage_enable[8]), .test_enable(scan_en), .gated_clk(stage_clock[8]));
 
   // Pick the taps of lane 1, floor(p1) - floor(p0) samples on
   always_comb
@@ -111,7 +110,7 @@ module rob_farrow (
   );
 
   // Deliver the pair
-  assign pair_valid = stage_valid[8] & ~stall;
+  assign pair_valid = stage_valid[7] & ~stall;
   assign pair_data = {sample1, sample0};
 
 endmodule
