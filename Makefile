@@ -15,7 +15,7 @@ include model/murphi/murphi.mk
 include tb/xcheck.mk
 
 # Run the checks that every landing must pass
-ci: check-bench reset-xcheck flow-ci check-early
+ci: check-bench reset-xcheck flow-ci scan-shift check-early
 	@echo "ci: every check passed"
 
 check-lock:

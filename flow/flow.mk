@@ -12,6 +12,7 @@ MACRO_VIEWS := $(FLOW_BUILD)/views
 STAMPS := $(FLOW_BUILD)/stamps
 SYNTH_NETLIST := $(SYNTH_BUILD)/mudgee_rob.v
 CI_ODB := $(FLOW_BUILD)/4_1_global.odb
+STITCH_ODB := $(FLOW_BUILD)/4_2_stitch.odb
 ORFS_RESULTS := $(SYNTH_BUILD)/orfs/results/sky130hd/mudgee_rob/base
 
 FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
@@ -19,7 +20,7 @@ FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_R
 	SYNTH_NETLIST=$(SYNTH_NETLIST)
 OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-fails FORCE
+.PHONY: synth floorplan place cts route finish flow-ci floorplan-check floorplan-check-fails FORCE
 
 # Stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -95,8 +96,15 @@ $(STAMPS)/global: $(FLOW_BUILD)/3_scan.odb FORCE
 $(FLOW_BUILD)/4_1_global.odb: $(STAMPS)/global
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/4_1_global.log $(PROJECT_ROOT)/flow/global_place.tcl
 
-$(STAMPS)/place: $(FLOW_BUILD)/4_1_global.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/place.tcl $(PROJECT_ROOT)/flow/report_paths.tcl $(STAMPS)/global)
+# Stitch the chains by location
+$(STAMPS)/stitch: $(FLOW_BUILD)/4_1_global.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/constraints/skew_schedule.tsv $(STAMPS)/global)
+
+$(FLOW_BUILD)/4_2_stitch.odb: $(STAMPS)/stitch
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/4_2_stitch.log $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+$(STAMPS)/place: $(FLOW_BUILD)/4_2_stitch.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/place.tcl $(PROJECT_ROOT)/flow/report_paths.tcl $(STAMPS)/stitch)
 
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/4_place.log $(PROJECT_ROOT)/flow/place.tcl
@@ -107,15 +115,57 @@ place: $(FLOW_BUILD)/4_place.odb
 		$(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 	CHECK_DB=$(FLOW_BUILD)/4_place.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
+# Clock trees with the skew schedule, and repair
+$(STAMPS)/cts: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/cts.tcl $(PROJECT_ROOT)/constraints/skew_schedule.tsv \
+		$(PROJECT_ROOT)/constraints/shift.sdc $(STAMPS)/place)
+
+$(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/5_cts.log $(PROJECT_ROOT)/flow/cts.tcl
+
+cts: $(FLOW_BUILD)/5_cts.odb
+
+# Global route and antennas
+$(STAMPS)/grt: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(STAMPS)/cts)
+
+$(FLOW_BUILD)/6_1_grt.odb: $(STAMPS)/grt
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/6_1_grt.log $(PROJECT_ROOT)/flow/global_route.tcl
+
+# Detailed route
+$(STAMPS)/route: $(FLOW_BUILD)/6_1_grt.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/detail_route.tcl $(STAMPS)/grt)
+
+$(FLOW_BUILD)/6_2_route.odb: $(STAMPS)/route
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/6_2_route.log $(PROJECT_ROOT)/flow/detail_route.tcl
+
+route: $(FLOW_BUILD)/6_2_route.odb
+
+# ECO on the routed database
+$(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(STAMPS)/route)
+
+$(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_eco.log $(PROJECT_ROOT)/flow/eco.tcl
+
+# Fill, netlist, parasitics and GDS
+$(STAMPS)/finish: $(FLOW_BUILD)/7_eco.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/eco)
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/finish
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log $(PROJECT_ROOT)/flow/finish.tcl
+
+finish: $(FLOW_BUILD)/final.odb
+
 # Floorplan and scan rules
-floorplan-check: $(CI_ODB)
+floorplan-check: $(CI_ODB) $(STITCH_ODB)
 	$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # Show once that the rules catch a fault
 # A copy of the placement in build/ gets a turned descriptor macro, a reset
 # on the north edge, a narrow gap and a capture register far from its bank,
 # and the check must name all four.
-floorplan-check-fails: $(CI_ODB)
+floorplan-check-fails: $(CI_ODB) $(STITCH_ODB)
 	$(OPENROAD_RUN) $(PROJECT_ROOT)/tests/cases/floorplan_fault.tcl
 	if CHECK_DB=$(FLOW_BUILD)/fault/4_1_global.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 		> $(FLOW_BUILD)/fault/check.log; then echo "floorplan-check: the faulty copy passed"; exit 1; fi
@@ -125,8 +175,35 @@ floorplan-check-fails: $(CI_ODB)
 	grep "FAIL.*1 of 32 capture registers away" $(FLOW_BUILD)/fault/check.log
 	@echo "floorplan-check: the faulty copy fails as it should"
 
-# CI: through global placement
-flow-ci: $(CI_ODB)
+# Show once that the chain rules catch a fault
+# A copy of the stitched database gets a clk_stor flop moved into chain 0
+# and chain 6 ended on a synchronizer's first stage, and the check must
+# name both.
+scan-check-fails: $(CI_ODB) $(STITCH_ODB)
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/tests/cases/scan_fault.tcl
+	if CHECK_STITCH_DB=$(FLOW_BUILD)/scan_fault/4_2_stitch.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/scan_fault/check.log; then echo "scan-check: the faulty copy passed"; exit 1; fi
+	grep "FAIL  chain 0: .*mixes in 1 on clk_stor" $(FLOW_BUILD)/scan_fault/check.log
+	grep "FAIL.*chain 6 ends on synchronizer first stage" $(FLOW_BUILD)/scan_fault/check.log
+	@echo "scan-check: the faulty copy fails as it should"
+
+# Scan shift simulation through every chain
+# The stitched netlist is shifted in CI, and the final one by make signoff.
+scan-shift: $(STITCH_ODB)
+	PDK_ROOT=$(PDK_ROOT) $(PROJECT_ROOT)/scripts/scan_shift.sh $(FLOW_BUILD)/4_2_stitch.v \
+		$(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/scan_shift
+
+scan-shift-final: $(FLOW_BUILD)/final.odb
+	PDK_ROOT=$(PDK_ROOT) $(PROJECT_ROOT)/scripts/scan_shift.sh $(FLOW_BUILD)/final.v \
+		$(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/scan_shift_final
+
+# Show once that the simulation catches a moved SCD
+scan-shift-fails: $(STITCH_ODB)
+	PDK_ROOT=$(PDK_ROOT) $(PROJECT_ROOT)/scripts/scan_shift.sh --fault $(FLOW_BUILD)/4_2_stitch.v \
+		$(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_BUILD)/scan_shift_fault
+
+# CI: through global placement and the scan stitch
+flow-ci: $(CI_ODB) $(STITCH_ODB)
 	CHECK_MODE=func $(OPENROAD_RUN) $(PROJECT_ROOT)/flow/ci_checks.tcl
 	CHECK_MODE=shift $(OPENROAD_RUN) $(PROJECT_ROOT)/flow/ci_checks.tcl
 	$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_floorplan.tcl

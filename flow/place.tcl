@@ -1,7 +1,7 @@
 # Mudgee-ROB placement
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $::env(FLOW_BUILD)/4_1_global.odb
+read_db $::env(FLOW_BUILD)/4_2_stitch.odb
 read_constraints
 set_routing
 estimate_parasitics -placement

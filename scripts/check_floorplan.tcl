@@ -346,13 +346,12 @@ rule [expr {[lsort [dict keys $grid_layers]] eq {met1 met4 met5}}] "grid on [lso
 
 # Scan
 # Every flop is a scan flop whose SCE comes from scan_en, as do the clock
-# gates' SCE. Chains are held to eight, one domain each, once stitched.
+# gates' SCE.
 section scan
 set scan_enable [[$scan_block findBTerm scan_en] getNet]
 set plain 0
 set scan_flops {}
 set loose 0
-set own 0
 foreach inst [$scan_block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__e?df} $master]} { incr plain }
@@ -361,22 +360,274 @@ foreach inst [$scan_block getInsts] {
     }
     if {![regexp {^sky130_fd_sc_hd__se?df} $master]} continue
     lappend scan_flops $inst
-    set scd [[$inst findITerm SCD] getNet]
-    foreach output {Q Q_N} {
-        set iterm [$inst findITerm $output]
-        if {$iterm ne "NULL" && [$iterm getNet] eq $scd} { incr own; break }
-    }
 }
 rule [expr {$plain == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain plain flops"
 rule [expr {$loose == 0}] "$loose scan flops or clock gates with SCE off scan_en"
-if {$own == [llength $scan_flops]} {
-    puts "  NOT CHECKED  chains: every SCD still takes its own flop's output, so the eight chains are held at the stitch stage"
+
+# Chains
+# Traced in the stitched database from each scan_in through SCD pins and
+# buffers to a scan_out. A flop's domain is the clock port that its CLK pin
+# traces back to, through buffers, inverters and clock gates.
+set stitch_path [expr {[info exists ::env(CHECK_STITCH_DB)] ? $::env(CHECK_STITCH_DB) : "$build/4_2_stitch.odb"}]
+puts "  chains from $stitch_path"
+if {![file exists $stitch_path]} {
+    rule 0 "chains: no stitched database at $stitch_path"
 } else {
-    set chains 0
-    foreach bterm [$scan_block getBTerms] {
-        if {[string match {scan_in*} [$bterm getName]] && [llength [[$bterm getNet] getITerms]] > 0} { incr chains }
+    set stitch_db [odb::dbDatabase_create]
+    odb::read_db $stitch_db $stitch_path
+    set stitch_block [[$stitch_db getChip] getBlock]
+    set expected_domains {clk_core clk_core clk_core clk_core clk_core clk_stor clk_dac clk_reg}
+
+    # Find the clock port of a pin
+    set clock_ports {}
+    proc clock_port {iterm} {
+        global clock_ports
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "none" }
+        if {[dict exists $clock_ports $net]} { return [dict get $clock_ports $net] }
+        set port "unknown"
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$port eq "unknown" && $driver ne "NULL"} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__s?dlclkp_} $master]} {
+                set port [clock_port [$inst findITerm CLK]]
+            } elseif {[regexp {__(clk)?(bufinv|inv)[a-z0-9]*_} $master]} {
+                set source [clock_port [$inst findITerm A]]
+                set port [expr {[string match {inverted *} $source] ? [string range $source 9 end] : "inverted $source"}]
+            } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_} $master]} {
+                set port [clock_port [$inst findITerm A]]
+            }
+        }
+        dict set clock_ports $net $port
+        return $port
     }
-    rule [expr {$chains == 8}] "$chains chains start at scan_in (8)"
+
+    # Find the scan successors of a net, across buffers and inverters
+    # A successor reached through an odd number of inverters is reported as
+    # inverted.
+    proc scan_successors {net} {
+        set found {}
+        set nets [list $net 0]
+        set seen {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net inverted]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach bterm [$net getBTerms] {
+                if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD" && [regexp {^sky130_fd_sc_hd__se?df} $master]} {
+                    lappend found [list flop $inst $inverted]
+                } elseif {$pin eq "A" && [regexp {__(clk)?(bufinv|inv)[a-z0-9]*_} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet] [expr {1 - $inverted}]
+                } elseif {$pin eq "A" && [regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_} $master]} {
+                    lappend nets [[$inst findITerm X] getNet] $inverted
+                }
+            }
+        }
+        return $found
+    }
+
+    # Walk each chain
+    set chain_of {}
+    set chain_flops {}
+    set broken {}
+    set repeated 0
+    for {set index 0} {$index < 8} {incr index} {
+        set flops {}
+        set bterm [$stitch_block findBTerm "scan_in\[$index\]"]
+        set next [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [scan_successors [$bterm getNet]]}]
+        while {1} {
+            if {[llength $next] != 1} {
+                set after [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$index\]"}]
+                lappend broken "chain $index has [llength $next] scan successors after $after"
+                break
+            }
+            lassign [lindex $next 0] kind object inverted
+            if {$inverted} {
+                set after [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$index\]"}]
+                lappend broken "chain $index inverts after $after"
+            }
+            if {$kind eq "port"} {
+                if {$object ne "scan_out\[$index\]"} { lappend broken "chain $index ends at $object" }
+                break
+            }
+            if {[dict exists $chain_of $object]} {
+                lappend broken "chain $index meets [$object getName] again, in chain [dict get $chain_of $object]"
+                incr repeated
+                break
+            }
+            dict set chain_of $object $index
+            lappend flops $object
+            set q [$object findITerm Q]
+            set next [expr {[$q getNet] eq "NULL" ? {} : [scan_successors [$q getNet]]}]
+        }
+        dict set chain_flops $index $flops
+    }
+    rule [expr {![llength $broken]}] "8 chains from scan_in\[i\] to scan_out\[i\] through SCD pins[expr {[llength $broken] ? ": [join [lrange $broken 0 4] {, }]" : ""}]"
+
+    # Count the scan flops by domain
+    set domain_counts {}
+    set domain_of {}
+    set total 0
+    foreach inst [$stitch_block getInsts] {
+        if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
+        set port [clock_port [$inst findITerm CLK]]
+        dict set domain_of $inst $port
+        dict incr domain_counts $port
+        incr total
+    }
+    rule [expr {[dict size $chain_of] == $total && !$repeated}] \
+        "[dict size $chain_of] of $total scan flops in a chain, $repeated in two"
+    set domains [lsort [dict keys $domain_counts]]
+    rule [expr {$domains eq [lsort -unique $expected_domains]}] "scan flops clocked from $domains ([lsort -unique $expected_domains])"
+
+    # Check each chain's domain and length
+    set lengths {}
+    for {set index 0} {$index < 8} {incr index} {
+        set flops [dict get $chain_flops $index]
+        set found {}
+        foreach inst $flops { dict incr found [dict get $domain_of $inst] }
+        set expected [lindex $expected_domains $index]
+        set others [lmap domain [dict keys $found] { expr {$domain eq $expected ? [continue] : "[dict get $found $domain] on $domain"} }]
+        rule [expr {[dict keys $found] eq [list $expected]}] \
+            "chain $index: [llength $flops] flops on $expected[expr {[llength $others] ? ", mixes in [join $others {, }]" : ""}]"
+        dict lappend lengths $expected [llength $flops]
+    }
+    dict for {domain values} $lengths {
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        rule [expr {$spread <= 1}] "$domain chain lengths {$values} within one flop"
+    }
+
+    # Check the allotment by largest remainder
+    # Each domain takes one chain. A domain whose share falls under one
+    # keeps that chain alone, and the others share the rest by largest
+    # remainder.
+    set chains_left 8
+    set open [lsort -unique $expected_domains]
+    set share_of {}
+    while {1} {
+        set flops_left 0
+        foreach domain $open { incr flops_left [expr {[dict exists $domain_counts $domain] ? [dict get $domain_counts $domain] : 0}] }
+        set small {}
+        foreach domain $open {
+            set count [expr {[dict exists $domain_counts $domain] ? [dict get $domain_counts $domain] : 0}]
+            if {$count * $chains_left < $flops_left} { lappend small $domain }
+        }
+        if {![llength $small] || $flops_left == 0} break
+        foreach domain $small {
+            dict set share_of $domain 1
+            incr chains_left -1
+        }
+        set open [lmap domain $open { expr {$domain in $small ? [continue] : $domain} }]
+    }
+    set remainders {}
+    foreach domain $open {
+        set share [expr {$flops_left ? double([dict get $domain_counts $domain]) * $chains_left / $flops_left : 0.0}]
+        dict set share_of $domain [expr {int($share)}]
+        lappend remainders [list $domain [expr {$share - int($share)}]]
+    }
+    set given [tcl::mathop::+ {*}[dict values $share_of]]
+    foreach entry [lsort -real -decreasing -index 1 $remainders] {
+        if {$given >= 8} break
+        dict incr share_of [lindex $entry 0]
+        incr given
+    }
+    set allotted {}
+    set proportional {}
+    foreach domain [lsort -unique $expected_domains] {
+        lappend allotted $domain [llength [lsearch -all $expected_domains $domain]]
+        lappend proportional $domain [dict get $share_of $domain]
+    }
+    set counted [lmap domain [lsort -unique $expected_domains] { expr {[dict exists $domain_counts $domain] ? "$domain [dict get $domain_counts $domain]" : "$domain 0"} }]
+    rule [expr {$allotted eq $proportional}] \
+        "chains by domain {$allotted} as the SDCs allot them, {$proportional} by largest remainder of flops {[join $counted {, }]}"
+
+    # Find the first stage of each synchronizer
+    # A synchronizer is an instance of rob_sync or rob_reset_sync, and its
+    # first stage every flop whose D does not come from a flop of its own.
+    set first_stages {}
+    set synchronizers 0
+    foreach module_inst [$stitch_block getModInsts] {
+        if {![regexp {^rob_(reset_)?sync\M} [[$module_inst getMaster] getName]]} continue
+        incr synchronizers
+        set prefix "[$module_inst getHierarchicalName]/"
+        set members [lmap inst [dict keys $domain_of] { expr {[string first $prefix [$inst getName]] == 0 ? $inst : [continue]} }]
+        foreach inst $members {
+            set driver [[[$inst findITerm D] getNet] getFirstOutput]
+            while {$driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+            if {$driver eq "NULL" || [$driver getInst] ni $members} { dict set first_stages $inst 1 }
+        }
+    }
+    set ends {}
+    dict for {index flops} $chain_flops {
+        if {[llength $flops] && [dict exists $first_stages [lindex $flops end]]} {
+            lappend ends "chain $index ends on synchronizer first stage [[lindex $flops end] getName]"
+        }
+    }
+    rule [expr {$synchronizers > 0 && [dict size $first_stages] > 0 && ![llength $ends]}] \
+        "no chain ends on the first stage of $synchronizers synchronizers ([dict size $first_stages] flops)[expr {[llength $ends] ? ": [join $ends {, }]" : ""}]"
+
+    # Check that each flop group of the skew schedule is contiguous
+    # Queries are read on the placed design and its flops found in the
+    # stitched one by name.
+    set schedule [expr {[info exists ::env(SKEW_SCHEDULE)] ? $::env(SKEW_SCHEDULE) : "$::env(PROJECT_ROOT)/constraints/skew_schedule.tsv"}]
+    if {![file exists $schedule]} {
+        rule 1 "no skew schedule table at $schedule, so no flop groups"
+    } else {
+        set table [open $schedule]
+        set number 0
+        set groups 0
+        set listed 0
+        set scattered {}
+        foreach line [split [read $table] \n] {
+            incr number
+            if {[regexp {^\s*(#|$)} $line]} continue
+            set fields [split $line \t]
+            if {[llength $fields] != 4} {
+                lappend scattered "line $number unparsed"
+                continue
+            }
+            lassign $fields group query
+            if {$group eq "group" && $query eq "query"} continue
+            incr listed
+            set places {}
+            foreach pin [get_pins -quiet $query] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
+                set twin [$stitch_block findInst [$inst getName]]
+                if {$twin eq "NULL" || ![dict exists $chain_of $twin]} {
+                    lappend places [list none 0]
+                } else {
+                    set index [dict get $chain_of $twin]
+                    lappend places [list $index [lsearch -exact [dict get $chain_flops $index] $twin]]
+                }
+            }
+            set places [lsort -unique $places]
+            if {![llength $places]} continue
+            incr groups
+            set positions [lmap place $places { lindex $place 1 }]
+            set spread [expr {[tcl::mathfunc::max {*}$positions] - [tcl::mathfunc::min {*}$positions] + 1}]
+            if {[llength [lsort -unique [lmap place $places { lindex $place 0 }]]] != 1 || [lindex $places 0 0] eq "none" \
+                || $spread != [llength $places]} {
+                lappend scattered "group $group"
+            }
+        }
+        close $table
+        rule [expr {![llength $scattered]}] \
+            "$groups flop groups of $listed in the skew schedule each contiguous in one chain[expr {[llength $scattered] ? ": [join $scattered {, }]" : ""}]"
+    }
 }
 
 dict for {key used} $pending {
