@@ -553,32 +553,36 @@ Full scan runs in eight chains, and no chain mixes domains. Each domain first
 gets one chain, and each of the other four goes in turn to the domain whose
 chains are then the longest, so chains are allotted in proportion to the
 flop counts. Chains in one domain differ in length by at most one flop. The
-allocation is fixed from the flop counts of the first synthesis, and the
-table below holds the estimate until then.
+allocation is fixed from the flop counts of the first synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - domain
-     - flops (estimate)
-     - chains (estimate)
+     - flops
+     - chains
+     - chain length
    * - clk_core
-     - not estimated
-     - 4
+     - 5,806
+     - 5 (``scan_in[4:0]``)
+     - 1,161 or 1,162
    * - clk_stor
-     - about 1,100, mostly the ingress FIFO's 1,024 storage flops
-     - 2
+     - 1,198
+     - 1 (``scan_in[5]``)
+     - 1,198
    * - clk_dac
-     - a few tens
-     - 1
+     - 103
+     - 1 (``scan_in[6]``)
+     - 103
    * - clk_reg
-     - a few tens
-     - 1
+     - 122
+     - 1 (``scan_in[7]``)
+     - 122
 
-Four chains on clk_core and two on clk_stor follow from the rule while
-clk_core has at most about 4,400 flops. The output FIFO's storage alone puts
-1,024 flops on clk_core, so five chains on clk_core and one on clk_stor is a
-possible outcome.
+The plan expected four chains on clk_core and two on clk_stor. The output
+FIFO's storage and the interpolator's pipeline put 5,806 flops on clk_core,
+so both the largest remainder and the longest-chain rule give five and one.
+The counts are those of the frozen RTL.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after placement. Each schedule group stays contiguous within its chain, and
@@ -633,6 +637,30 @@ flops and taps, which add one to two points over the synthesized area.
 This gives the outline of near 3,050 x 2,030 um. At freeze the same
 arithmetic is redone with the first synthesis's cell area.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``5d1ffd4``, and the outline below is fixed
+with it. The netlist of that RTL has 66,982 cells. Each flop is counted as
+its scan twin, which gives 521,896 um2 of cells, and the taps take about one
+point of the core. The height is rounded to whole rows of 2.72 um and the
+width to whole sites of 0.46 um.
+
+.. code-block:: text
+
+   macros   8 x 683.1 x 416.54 + 479.78 x 397.5    = 2,467,020 um2
+   cells    with scan twins                        =   521,896 um2
+   core     (2,467,020 + 521,896) / (0.48 - 0.01)  = 6,359,396 um2
+   height   sqrt(6,359,396 / 1.5) = 2,059.0 um     -> 757 rows = 2,059.04 um
+   width    1.5 x 2,059.04 = 3,088.56 um           -> 6,714 sites = 3,088.44 um
+
+The frozen core is 3,088.44 x 2,059.04 um, 1.5:1 with its long side
+east-west. The die adds 10.12 um on the east and west and 10.88 um on the
+north and south for the pins, so it is 3,108.68 x 2,080.80 um. The placed
+design of this RTL measures 48.0% utilization, taps included (run place-5).
+Later RTL changes need a reason from a report, a review finding or a failing
+test, and leave the outline as it is.
+
 Width and depth
 ~~~~~~~~~~~~~~~
 
@@ -652,10 +680,10 @@ Width and depth
 
 The width leaves about 13 um at 3,045 um. The 48% rule gives at least
 3,032 um only while the cells take at least 0.476 mm2, since a core of
-3,032 x 2,022 um at 48% holds 2.943 mm2. If the first synthesis gives less,
-the utilization and the width budget cannot both be met at 1.5:1, and the
-outline is decided again at freeze. At a height of 2,030 um the south region
-is about 967 um deep.
+3,032 x 2,022 um at 48% holds 2.943 mm2. The frozen outline is 3,088.44 um
+wide, so the west corridor takes the surplus and is 155.9 um wide, and the
+floorplan check holds it to its floor of 100 um. At the frozen height of
+2,059.04 um the south region is about 996 um deep.
 
 SRAMs placed closer than about 60 um are known to overflow global routing in
 this kit, which sets the gaps. The corridor carries the north row's write bus

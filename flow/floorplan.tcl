@@ -35,10 +35,10 @@ set descriptor_width [microns [[$descriptor getMaster] getWidth]]
 set descriptor_height [microns [[$descriptor getMaster] getHeight]]
 
 # Size the core
-# 48% of the core holds the macros and every standard cell with its scan
-# twin in place of each flop, plus the taps, in a 1.5:1 rectangle. Taps
-# take about one point of the core. The outline follows the netlist until
-# RTL freeze fixes it.
+# The outline is frozen with the RTL. It was sized so that 48% of the core
+# holds the macros and every standard cell with its scan twin in place of
+# each flop, plus the taps, in a 1.5:1 rectangle. The cell area is still
+# summed, so that the log shows what the netlist would ask for.
 set macro_area [expr {8 * $bank_width * $bank_height + $descriptor_width * $descriptor_height}]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -49,12 +49,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set core_height [expr {757 * $row_height}]
+set core_width [expr {6714 * $site_width}]
 set tap_share 0.010
-set core_area [expr {($macro_area + $cell_area) / (0.48 - $tap_share)}]
 puts [format "floorplan: cells with scan twins %.0f um2" $cell_area]
-set core_height [expr {round(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
-puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um" $macro_area $core_width $core_height]
+puts [format "floorplan: macros %.0f um2, frozen core %.2f x %.2f um" $macro_area $core_width $core_height]
+puts [format "floorplan: expected utilization %.1f%% with taps" \
+    [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height) + 100.0 * $tap_share}]]
 
 # Check the width budget
 # Four banks with three gaps of 60 um, a west corridor of at least 100 um
