@@ -20,7 +20,7 @@ FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_R
 	SYNTH_NETLIST=$(SYNTH_NETLIST)
 OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place cts route finish flow-ci floorplan-check floorplan-check-fails FORCE
+.PHONY: synth floorplan place cts route finish skew-check skew-check-fails scan-check-fails scan-shift scan-shift-final scan-shift-fails flow-ci floorplan-check floorplan-check-fails FORCE
 
 # Stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -118,12 +118,26 @@ place: $(FLOW_BUILD)/4_place.odb
 # Clock trees with the skew schedule, and repair
 $(STAMPS)/cts: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call update_stamp,$(PROJECT_ROOT)/flow/cts.tcl $(PROJECT_ROOT)/constraints/skew_schedule.tsv \
-		$(PROJECT_ROOT)/constraints/shift.sdc $(STAMPS)/place)
+		$(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/flow/report_paths.tcl $(STAMPS)/place)
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/5_cts.log $(PROJECT_ROOT)/flow/cts.tcl
 
 cts: $(FLOW_BUILD)/5_cts.odb
+
+# Skew schedule, insertion delay, skew and hold buffer area
+skew-check: $(FLOW_BUILD)/5_cts.odb
+	CORNER=ss_100C_1v60 $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_skew.tcl
+	CORNER=ff_n40C_1v95 $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_skew.tcl
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_hold_area.tcl
+
+# Show once that both checks reject a faulty input
+skew-check-fails: $(FLOW_BUILD)/5_cts.odb
+	if CORNER=ss_100C_1v60 SKEW_SCHEDULE=$(PROJECT_ROOT)/tests/cases/skew_schedule_fault.tsv \
+		$(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_skew.tcl; then echo "skew check passed a faulty table"; exit 1; fi
+	$(OPENROAD_RUN) $(PROJECT_ROOT)/tests/cases/hold_area_fault.tcl
+	if CHECK_DB=$(FLOW_BUILD)/fault/5_cts.odb $(OPENROAD_RUN) $(PROJECT_ROOT)/scripts/check_hold_area.tcl; \
+		then echo "hold area check passed a faulty copy"; exit 1; fi
 
 # Global route and antennas
 $(STAMPS)/grt: $(FLOW_BUILD)/5_cts.odb FORCE
