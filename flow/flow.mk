@@ -20,7 +20,7 @@ FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_R
 	SYNTH_NETLIST=$(SYNTH_NETLIST)
 OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place cts route finish skew-check skew-check-fails scan-check-fails scan-shift scan-shift-final scan-shift-fails flow-ci floorplan-check floorplan-check-fails FORCE
+.PHONY: synth floorplan place cts route finish views skew-check skew-check-fails scan-check-fails scan-shift scan-shift-final scan-shift-fails flow-ci floorplan-check floorplan-check-fails FORCE
 
 # Stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -141,7 +141,7 @@ skew-check-fails: $(FLOW_BUILD)/5_cts.odb
 
 # Global route and antennas
 $(STAMPS)/grt: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(STAMPS)/cts)
+	$(call update_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/cts)
 
 $(FLOW_BUILD)/6_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/6_1_grt.log $(PROJECT_ROOT)/flow/global_route.tcl
@@ -170,6 +170,22 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log $(PROJECT_ROOT)/flow/finish.tcl
 
 finish: $(FLOW_BUILD)/final.odb
+
+# Hand-off views
+# Each corner's Liberty model comes from a session with that corner alone,
+# since with several corners loaded the fast model gets the slow delays.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(STAMPS)/handoff: $(FLOW_BUILD)/final.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/write_views.tcl $(PROJECT_ROOT)/constraints/func.sdc \
+		$(PROJECT_ROOT)/constraints/shift.sdc $(STAMPS)/finish)
+
+$(FLOW_BUILD)/views/mudgee_rob_%.lib: $(STAMPS)/handoff
+	CORNER=$* $(OPENROAD_RUN) -log $(FLOW_BUILD)/views_$*.log $(PROJECT_ROOT)/flow/write_views.tcl
+
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/mudgee_rob_$(corner).lib)
+
+.NOTPARALLEL: views
 
 # Floorplan and scan rules
 floorplan-check: $(CI_ODB) $(STITCH_ODB)
