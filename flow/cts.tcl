@@ -154,6 +154,19 @@ proc nets_above {net} {
     return $found
 }
 
+# Keep the nets whose driver lies within 400 um of a point
+# A load hung on a trunk net far from its driver adds a long branch to it
+# and slows every tap below, so only nearby nets may take one.
+proc nets_near {nets x y} {
+    set reach [dbu 400]
+    set found {}
+    foreach net $nets {
+        lassign [centre [[$net getFirstOutput] getInst]] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} { lappend found $net }
+    }
+    return $found
+}
+
 # Leave out the clock gates of a list of sinks
 proc without_gates {iterms} {
     set found {}
@@ -163,30 +176,61 @@ proc without_gates {iterms} {
     return $found
 }
 
+# Estimate the wires of an instance's nets
+# A swap drops the estimates of the nets on the cell, so these two are
+# estimated again rather than the whole design.
+proc estimate_cell_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins [pin_name $iterm]]]
+    }
+}
+
 # Put a cell of the best delay between a net and one pin
-# Each candidate is tried in place, and score names a proc that rates the
-# arrivals at the pin (lower is better).
+# Each candidate cell is tried in place on each of the given nets, and
+# score names a proc that rates the arrivals at the pin (lower is better).
 set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
     sky130_fd_sc_hd__clkdlybuf4s50_1}
-proc delay_pin {iterm net name score} {
+set strong_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1}
+proc delay_pin {iterm nets name score {cells ""}} {
+    if {$cells eq ""} { set cells $::delay_cells }
     set box [$iterm getBBox]
-    set inst [place_cell $name [lindex $::delay_cells 0] [$box xCenter] [$box yCenter]]
+    set inst [place_cell ${name}_cell [lindex $cells 0] [$box xCenter] [$box yCenter]]
+    set input [$inst findITerm A]
     set output [clock_net $name]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
     $iterm connect $output
     set best ""
-    foreach master $::delay_cells {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set rating [$score $iterm]
-        puts [format "cts:   %-34s %s rating %.3f" $name $master $rating]
-        if {$best eq "" || $rating < [lindex $best 0]} { set best [list $rating $master] }
+    foreach net $nets {
+        try_input $input $net
+        foreach master $cells {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            estimate_cell_nets $inst
+            set rating [$score $iterm]
+            puts [format "cts:   %-34s %-32s from %s rating %.3f" $name $master [string map {\\ ""} [$net getName]] $rating]
+            if {$best eq "" || $rating < [lindex $best 0]} { set best [list $rating $master $net] }
+        }
     }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    estimate_parasitics -placement
-    return [lindex $best 1]
+    lassign $best rating master net
+    try_input $input $net
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_cell_nets $inst
+    puts [format "cts:   %-34s %s chosen, rating %.3f" $name $master [$score $iterm]]
+    return [list $master $net]
+}
+
+# Move a cell's input to another net
+# The net it leaves is estimated again without the cell.
+proc try_input {input net} {
+    set previous [$input getNet]
+    if {$previous eq $net} return
+    if {$previous ne "NULL"} {
+        $input disconnect
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins [pin_name [$previous getFirstOutput]]]]
+    }
+    $input connect $net
 }
 
 # Macros and the bank rows
@@ -253,7 +297,7 @@ foreach bank $south_row {
 
 # Branches to the south region
 # The logic there is far from uniform, so a few rounds of k-means over the
-# register positions divide it among eight taps.
+# register positions divide it among twelve taps.
 set south_points {}
 foreach iterm $sinks {
     lassign [centre [$iterm getInst]] x y
@@ -262,9 +306,9 @@ foreach iterm $sinks {
 set south_width [expr {[$core xMax] - [$core xMin]}]
 set south_height [expr {$south_top - [$core yMin]}]
 set centres {}
-foreach column {1 3 5 7} {
+foreach column {1 3 5 7 9 11} {
     foreach row {1 3} {
-        lappend centres [list [expr {[$core xMin] + $south_width * $column / 8}] [expr {[$core yMin] + $south_height * $row / 4}]]
+        lappend centres [list [expr {[$core xMin] + $south_width * $column / 12}] [expr {[$core yMin] + $south_height * $row / 4}]]
     }
 }
 for {set round 0} {$round < 20} {incr round} {
@@ -300,7 +344,8 @@ foreach centre [lsort -integer -index 0 $centres] {
 
 # Park the clock gates
 # A gate waits on a net of its own, so that the tree builder sees registers
-# alone, and is hung at its place after the tree.
+# alone, and is hung at its place after the tree. The net then drives the
+# feeders of the gates that find no early net nearby.
 set parking [trunk_buffer clk_core_gate_parking $port_x [expr {[$core yMin] + [dbu 15]}] $clk_core]
 
 # Move every sink to its nearest tap
@@ -342,7 +387,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets [join [concat [lmap tap $taps {$tap getName}] $gated_nets {clk_stor clk_dac clk_reg}]] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: trees built after [expr {[clock seconds] - $started}] s"
@@ -369,7 +414,7 @@ dict for {tap mean} $tap_means {
     set tap_buffer [[$tap getFirstOutput] getInst]
     set tap_input [$tap_buffer findITerm A]
     set tap_target [expr {[clock_arrival [$tap_buffer findITerm X] $slow max] + $shortfall}]
-    delay_pin $tap_input [$tap_input getNet] [$tap getName]_delay tap_rating
+    delay_pin $tap_input [list [$tap_input getNet]] [$tap getName]_delay tap_rating
 }
 
 # Ordinary registers of clk_core
@@ -379,56 +424,6 @@ foreach tap $taps {
 }
 set mean_slow [mean_arrival $ordinary $slow]
 puts [format "cts: %d ungated registers, mean arrival %.3f ns at ss" [llength $ordinary] $mean_slow]
-
-# Hang each clock gate so that its registers meet the mean
-# The gate and the tree below it delay its registers, so its clock input
-# goes on the net above its nearest ordinary register whose arrival best
-# makes up for that.
-foreach gate [$block getInsts] {
-    if {![is_clock_gate $gate]} continue
-    set iterm [$gate findITerm CLK]
-    set gated [sinks_below [[$gate findITerm GCLK] getNet]]
-    set depth [expr {[mean_arrival $gated $slow] - [clock_arrival $iterm $slow max]}]
-    set wanted [expr {$mean_slow - $depth}]
-    lassign [centre $gate] x y
-    set nearest {}
-    foreach register $ordinary {
-        lassign [centre [$register getInst]] register_x register_y
-        lappend nearest [list [expr {abs($x - $register_x) + abs($y - $register_y)}] $register]
-    }
-    set leaf [[lindex [lsort -integer -index 0 $nearest] 0 1] getNet]
-    set best {}
-    foreach net [concat [list $leaf] [nets_above $leaf]] {
-        set miss [expr {abs([clock_arrival [$net getFirstOutput] $slow max] - $wanted)}]
-        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    }
-    $iterm disconnect
-    $iterm connect [lindex $best 1]
-    puts [format "cts: %-40s gate and tree %.3f ns, on %s" [string map {\\ ""} [$gate getName]] $depth \
-        [string map {\\ ""} [[lindex $best 1] getName]]]
-}
-odb::dbInst_destroy [[$parking getFirstOutput] getInst]
-odb::dbNet_destroy $parking
-estimate_parasitics -placement
-
-# Means of the ordinary registers at both corners
-set registers {}
-foreach tap $taps { lappend registers {*}[sinks_below $tap 1] }
-set registers [without_gates $registers]
-set mean_slow [mean_arrival $registers $slow]
-set mean_fast [mean_arrival $registers $fast]
-puts [format "cts: %d clk_core registers, mean arrival %.3f ns at ss and %.3f ns at ff" [llength $registers] $mean_slow $mean_fast]
-
-# Read the skew schedule
-set schedule {}
-set table [open $::env(PROJECT_ROOT)/constraints/skew_schedule.tsv]
-gets $table
-while {[gets $table line] >= 0} {
-    if {[string trim $line] eq ""} continue
-    lassign [split $line \t] group query offset reason
-    foreach pin [get_pins $query] { dict set schedule [get_full_name $pin] $offset }
-}
-close $table
 
 # Registers that take a macro's read data
 # They are found from the data pins of each port, through any buffers.
@@ -453,6 +448,112 @@ proc read_registers {macro port} {
     return [lsort -unique $found]
 }
 
+# Capture registers of every macro port
+set capture_registers {}
+foreach macro $macros {
+    foreach port {0 1} {
+        foreach inst [read_registers $macro $port] { dict set capture_registers [$inst getName] 1 }
+    }
+}
+
+# Find the ordinary register nearest a point
+proc nearest_register {x y} {
+    set best {}
+    foreach register $::ordinary {
+        lassign [centre [$register getInst]] register_x register_y
+        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $register] }
+    }
+    return [lindex $best 1]
+}
+
+# Hang each clock gate so that its registers meet the mean
+# The gate and the tree below it delay its registers, so its clock input
+# goes on the latest nearby net above its nearest ordinary register that
+# is not later than that allows, and a delay cell makes up the rest. A gate
+# with no such net gets a feeder of its own at the port, driven from the
+# parking net, since a gate on a shared trunk net slows every tap below
+# it. Capture
+# registers aim 0.1 ns early, which leaves their bank's read clock room
+# at the fast corner.
+set capture_lead 0.1
+set gate_targets {}
+set gate_depths {}
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} continue
+    set gated [sinks_below [[$gate findITerm GCLK] getNet]]
+    set depth [expr {[mean_arrival $gated $slow] - [clock_arrival [$gate findITerm CLK] $slow max]}]
+    set wanted [expr {$mean_slow - $depth}]
+    foreach register $gated {
+        if {[dict exists $capture_registers [[$register getInst] getName]]} {
+            set wanted [expr {$wanted - $capture_lead}]
+            break
+        }
+    }
+    dict set gate_targets $gate $wanted
+    dict set gate_depths $gate $depth
+}
+set feeders 0
+dict for {gate wanted} $gate_targets {
+    set iterm [$gate findITerm CLK]
+    set depth [dict get $gate_depths $gate]
+    set leaf [[nearest_register {*}[centre $gate]] getNet]
+    set best {}
+    foreach net [concat [list $leaf] [nets_near [nets_above $leaf] {*}[centre $gate]]] {
+        set arrival [clock_arrival [$net getFirstOutput] $slow max]
+        if {$arrival <= $wanted + 0.03 && (![llength $best] || $arrival > [lindex $best 0])} { set best [list $arrival $net] }
+    }
+    if {[llength $best]} {
+        lassign $best arrival net
+    } else {
+        set net [trunk_buffer clk_core_gate_feeder_$feeders $port_x [expr {[$core yMin] + [dbu 15]}] $parking]
+        set arrival [clock_arrival [$parking getFirstOutput] $slow max]
+        incr feeders
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "cts: %-40s gate and tree %.3f ns, on %s at %.3f, %.3f short" [string map {\\ ""} [$gate getName]] $depth \
+        [string map {\\ ""} [$net getName]] $arrival [expr {$wanted - $arrival}]]
+}
+if {[llength [$parking getITerms]] == 1} {
+    odb::dbInst_destroy [[$parking getFirstOutput] getInst]
+    odb::dbNet_destroy $parking
+}
+estimate_parasitics -placement
+
+# Delay the early gates
+proc gate_rating {iterm} {
+    global slow gate_target
+    return [expr {abs([clock_arrival $iterm $slow max] - $gate_target)}]
+}
+set index 0
+dict for {gate gate_target} $gate_targets {
+    set iterm [$gate findITerm CLK]
+    if {$gate_target - [clock_arrival $iterm $slow max] < 0.06} continue
+    delay_pin $iterm [list [$iterm getNet]] clk_core_gate_delay_$index gate_rating [concat $strong_cells [lrange $delay_cells 1 end]]
+    incr index
+}
+estimate_parasitics -placement
+
+# Means of the ordinary registers at both corners
+set registers {}
+foreach tap $taps { lappend registers {*}[sinks_below $tap 1] }
+set registers [without_gates $registers]
+set mean_slow [mean_arrival $registers $slow]
+set mean_fast [mean_arrival $registers $fast]
+puts [format "cts: %d clk_core registers, mean arrival %.3f ns at ss and %.3f ns at ff" [llength $registers] $mean_slow $mean_fast]
+
+# Read the skew schedule
+set schedule {}
+set table [open $::env(PROJECT_ROOT)/constraints/skew_schedule.tsv]
+gets $table
+while {[gets $table line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign [split $line \t] group query offset reason
+    foreach pin [get_pins $query] { dict set schedule [get_full_name $pin] $offset }
+}
+close $table
+
 # Rate a read clock against its schedule and its capture registers
 # Both corners count, and a capture margin under 20 ps rules a cell out.
 proc read_rating {iterm} {
@@ -467,35 +568,38 @@ proc read_rating {iterm} {
     return $rating
 }
 
+# Rate a write clock against its schedule at both corners
+proc write_rating {iterm} {
+    global slow fast mean_slow mean_fast offset
+    set rating 0.0
+    foreach scene [list $slow $fast] mean [list $mean_slow $mean_fast] {
+        set rating [expr {max($rating, abs([clock_arrival $iterm $scene max] - $mean - $offset))}]
+    }
+    return $rating
+}
+
 # Hang the macros' clock pins
-# A read clock is driven through a delay cell from the net that clocks its
-# capture registers, or their gate, so that the two stay on one branch. A
-# write clock goes on the net of the nearest ordinary register.
+# Each pin gets a cell of its own, from the nearby net above its nearest
+# ordinary register, and of the strength, that best meet the pin's offset
+# at both corners. A read clock is rated against its capture registers too.
 foreach iterm $macro_pins {
     set name [pin_name $iterm]
     if {![dict exists $schedule $name]} { error "cts: $name is in no group of the skew schedule" }
     set offset [dict get $schedule $name]
     set macro [$iterm getInst]
     set port [string range [[$iterm getMTerm] getName] 3 end]
+    set box [$iterm getBBox]
+    set leaf [[nearest_register [$box xCenter] [$box yCenter]] getNet]
+    set sources [concat [list $leaf] [nets_near [nets_above $leaf] [$box xCenter] [$box yCenter]]]
+    set label [string map {\\ "" / _ . _ [ "" ] ""} [$macro getName]]_clk$port
     set captures [read_registers $macro $port]
     if {[llength $captures]} {
         set capture_clocks [lmap inst $captures {$inst findITerm CLK}]
-        set source [[lindex $capture_clocks 0] getNet]
-        set driver [[$source getFirstOutput] getInst]
-        if {[is_clock_gate $driver]} { set source [[$driver findITerm CLK] getNet] }
-        set label [string map {\\ "" / _ . _ [ "" ] ""} [$macro getName]]_clk$port
-        set master [delay_pin $iterm $source clk_core_${label}_delay read_rating]
+        lassign [delay_pin $iterm $sources clk_core_${label}_delay read_rating [concat $strong_cells [lrange $delay_cells 1 end]]] master source
         puts "cts: $name reads into [llength $captures] registers, hung on [string map {\\ ""} [$source getName]] through $master"
     } else {
-        set box [$iterm getBBox]
-        set nearest {}
-        foreach register $ordinary {
-            lassign [centre [$register getInst]] register_x register_y
-            lappend nearest [list [expr {abs([$box xMin] - $register_x) + abs([$box yMin] - $register_y)}] $register]
-        }
-        set net [[lindex [lsort -integer -index 0 $nearest] 0 1] getNet]
-        $iterm connect $net
-        puts "cts: $name hung on [string map {\\ ""} [$net getName]]"
+        lassign [delay_pin $iterm $sources clk_core_${label}_buffer write_rating $strong_cells] master source
+        puts "cts: $name hung on [string map {\\ ""} [$source getName]] through $master"
     }
 }
 estimate_parasitics -placement
