@@ -5,7 +5,7 @@ CONFIG := signoff/mudgee_rob.toml
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci check-lock check-bench check-early clean
+.PHONY: all ci check-lock check-bench check-early signoff clean
 
 all: place
 
@@ -26,6 +26,15 @@ check-bench:
 
 check-early: flow-ci
 	signoff run $(CONFIG) --early $(CI_ODB) --out build/signoff/ci-early
+
+# Build everything to GDS and the views, and run the whole sign-off
+# The project's own checks run after the command whatever its verdict, and
+# the target fails if the command or any of them fails.
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -k skew-check scan-shift-final reset-xcheck floorplan-check || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

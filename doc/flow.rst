@@ -2,9 +2,10 @@ Mudgee-ROB physical flow
 ========================
 
 The block is synthesized by ORFS and then carried through the team's own
-OpenROAD stages: floorplan, power grid, scan flops, global placement and
-placement. Each stage reads the database of the stage before it and writes
-its own under ``build/flow/``. This page tells you how to run the flow and
+OpenROAD stages: floorplan, power grid, scan flops, global placement, scan
+stitch, placement, clock trees, global and detailed routing, ECO and finish.
+Each stage reads the database of the stage before it and writes its own
+under ``build/flow/``. This page tells you how to run the flow and
 how its sizes were derived. Results of each run are kept in ``runs/``.
 
 Running the flow
@@ -25,12 +26,31 @@ it needs.
    * - ``make floorplan``
      - Runs the floorplan, power grid and scan flop stages.
    * - ``make place``
-     - Runs global placement and placement, writes the timing reports and a
-       layout picture to ``build/flow/reports/``, and checks the floorplan
-       rules on the placed design.
+     - Runs global placement, the scan stitch and placement, writes the
+       timing reports and a layout picture to ``build/flow/reports/``, and
+       checks the floorplan rules on the placed design.
+   * - ``make cts``
+     - Builds the clock trees with the skew schedule and repairs setup and
+       hold.
+   * - ``make route``
+     - Runs global and detailed routing with antenna repair.
+   * - ``make finish``
+     - Runs the ECO on the routed design, fills the rows and writes
+       ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and the SPEF
+       of each corner.
+   * - ``make views``
+     - Writes the hand-off views to ``build/flow/views/``: the abstract LEF,
+       a Liberty model per corner, the netlists, SPEF and both modes' SDC.
+   * - ``make skew-check``
+     - Checks insertion delay, unscheduled skew, the schedule's offsets and
+       the capture rule at ss and ff, and the hold buffer area.
+   * - ``make scan-shift``, ``make scan-shift-final``
+     - Shifts a pattern through every chain of the stitched or the final
+       netlist in Icarus Verilog.
    * - ``make flow-ci``
-     - Runs through global placement, then checks both modes' constraints
-       and the floorplan rules. CI runs this target.
+     - Runs through global placement and the scan stitch, then checks both
+       modes' constraints and the floorplan and scan rules. CI runs this
+       target.
    * - ``make floorplan-check``
      - Checks the floorplan rules on the global placement.
    * - ``make floorplan-check-fails``
@@ -38,6 +58,10 @@ it needs.
        and passes only if the floorplan check names all three. The edits
        are made by ``tests/cases/floorplan_fault.tcl`` in a copy under
        ``build/flow/fault/``.
+   * - ``make scan-check-fails``, ``make scan-shift-fails``,
+       ``make skew-check-fails``
+     - Show once that the chain rules, the shift simulation, the skew check
+       and the hold buffer check each fail on a faulty input.
 
 OpenROAD runs with ``THREADS`` threads, 4 unless you set it. A stage is run
 again when the content of its inputs changes, whatever their dates. Each
@@ -65,9 +89,27 @@ before it in ``build/flow/stamps/``.
    * - global placement
      - ``flow/global_place.tcl``
      - ``4_1_global.odb``
+   * - scan stitch
+     - ``flow/scan_stitch.tcl``
+     - ``4_2_stitch.odb``
    * - placement
      - ``flow/place.tcl``
      - ``4_place.odb``
+   * - clock trees
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+   * - global route
+     - ``flow/global_route.tcl``
+     - ``6_1_grt.odb``
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - ``6_2_route.odb``
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``7_eco.odb``
+   * - finish
+     - ``flow/finish.tcl``
+     - ``final.odb``
 
 The SRAM views that the flow reads are run-time copies made by
 ``flow/macro_views.py`` in ``build/flow/views/``. The Liberty copies lack the
@@ -89,22 +131,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core holds the 2.467 mm2 of the nine macros and every standard cell of
-the netlist, each flop counted as its scan twin, at 48% utilization less one
-point for the taps, in a 1.5:1 rectangle. The script reads the sizes from
-the LEFs and rounds the core to whole rows and sites. The outline follows
-the netlist until RTL freeze fixes it. For the present netlist:
-
-.. code-block:: text
-
-   cells       with scan twins                       0.695 mm2
-   core area   (2.467 + 0.695) / (0.48 - 0.01)     = 6.728 mm2
-   height      sqrt(6.728 mm2 / 1.5)               = 2,118.88 um (779 rows)
-   width       1.5 x height                        = 3,178.14 um
-   die         core + 10.12 um and 10.88 um on each side
-
-The specification's estimate of 0.5 mm2 of cells gave a core of 3,044 x
-2,029 um, which the first synthesis filled to 52.2%.
+The outline is frozen with the RTL at a core of 3,088.44 x 2,059.04 um
+(757 rows and 6,714 sites). It was sized so that 48% of the core, less one
+point for the taps, holds the 2.467 mm2 of the nine macros and the 0.522 mm2
+of standard cells of the frozen netlist, each flop counted as its scan twin,
+in a 1.5:1 rectangle. The specification's Frozen outline section gives the
+arithmetic. The script still sums the cell area and prints the utilization
+that the netlist would give.
 
 The die margin of 22 sites and 4 rows leaves room to reach the pins.
 
@@ -113,9 +146,9 @@ Banks and regions
 
 Four banks, three gaps of 60 um and 20 um east of the last bank take
 2,932.4 um, and the west corridor takes the rest of the width, at least
-100 um and 245.6 um for the present netlist. From the north edge down there
+100 um and 155.9 um in the frozen outline. From the north edge down there
 are a band of 70 um, the north row in MX, a read channel of 160 um and the
-south row in R0. That leaves a south region of 1,055 um for the logic. The banks are placed by ``place_macro``, which moves
+south row in R0. That leaves a south region of 996 um for the logic. The banks are placed by ``place_macro``, which moves
 each by up to a fraction of a micron onto the routing tracks.
 
 Each bank's ``dout1``, ``clk1``, ``addr1[1:0]`` and ``csb1`` lie on the
@@ -177,9 +210,9 @@ Scan
 
 Every flip-flop, enable flops included, is rebuilt as the kit's scan twin of
 the same drive under its own name. SCE joins ``scan_en``. SCD takes the
-flop's own output until the chains are stitched by location after
+flop's own output until the chains are stitched by location after global
 placement. Chains are allotted as the specification states, from the flop
-counts of the first synthesis.
+counts of the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +222,7 @@ counts of the first synthesis.
      - chains
      - scan ports
    * - clk_core
-     - 6,543
+     - 5,806
      - 5
      - 0 to 4
    * - clk_stor
@@ -204,6 +237,26 @@ counts of the first synthesis.
      - 122
      - 1
      - 7
+
+The stitch stage traces each scan flop's clock pin back through buffers and
+clock gates to its port and builds the chains as both SDCs time them. It
+prints each domain's flop count with the allotment that the largest
+remainder and the longest-chain rule give, and warns if either differs from
+the SDCs. Chains in one domain differ by at most one flop. Each domain is
+ordered in a serpentine of east-west stripes from the south edge. Each flop
+group of the skew schedule stays whole in one chain, and no chain ends on
+the first stage of a synchronizer, found by structure rather than by name.
+Each scan port gets a buffer at its pin, and the tie cells that held
+``scan_out`` low are removed. The stage writes ``4_2_stitch.odb``, its
+netlist and ``reports/scan_chains.txt``, which lists each chain's domain,
+length and flops in shift order.
+
+``scripts/scan_shift.sh`` shifts a random pattern, then all ones and all
+zeros, through every chain of a netlist in Icarus Verilog, with the kit's
+cell models and a run-time copy of the SRAM models, and checks each bit at
+``scan_out`` after exactly the chain's length. It proves connectivity and
+order, not timing. Run it with ``--fault`` to see it fail on a moved SCD.
+
 
 Placement
 ---------
@@ -223,6 +276,58 @@ clock tree. Signals route on met1 to met4 and clocks on met3 and met4.
 The flow reads ``constraints/func.sdc`` and then frees ``scan_en`` with an
 input delay on clk_core, so that its net to every scan flop is buffered and
 the shift paths are timed. Sign-off holds it at 0 in functional mode.
+
+Clock trees
+-----------
+
+The clock tree stage takes the macros' clock pins off clk_core and places
+the clk_core trunk by script from the port to the read channel and to tap
+points in the south region. The tree builder then works below each tap,
+below each clock gate and for clk_stor, clk_dac and clk_reg. Each macro clock
+pin is hung at the offset that ``constraints/skew_schedule.tsv`` gives it,
+a bank's read clock on the branch of its capture registers. Setup and hold
+are then repaired at ss and ff together on propagated clocks, with a hold
+margin of 0.05 ns, so that the port budgets follow the tree. Reports of both
+modes go to ``build/flow/reports/``.
+
+``scripts/check_skew.tcl`` runs at one corner a session and checks insertion
+delay, unscheduled skew, each group's offset against the schedule and the
+capture rule, and writes each group's achieved latency to
+``reports/skew_schedule_CORNER.tsv``. ``scripts/check_hold_area.tcl`` counts
+the cells that hold repair names ``hold`` or the ECO names ``eco_hold``
+against the standard-cell area.
+
+Routing and finishing
+---------------------
+
+Global routing uses met1 to met4 for signals and met3 to met4 for clocks,
+below the grid's met5 straps. Each layer keeps part of its tracks in
+reserve: 45% on met1, 35% on met2 and 10% on met3 and met4, in place of the
+flat 20% of the placement estimate. With the flat value met1 carried 30% of
+its tracks and met4 only 3%, and the split moves a fifth of the met1 demand
+to met3 for 0.7% more wire. The router stops the stage on any overflow that
+is left. Slew and capacitance are then repaired on the routed estimates, and
+antennas with a ratio margin of 30%, the SRAM inputs included. Detailed
+routing writes its markers to ``reports/drc_route.rpt`` and repairs
+antennas again only where the detailed wires break the rules.
+
+The ECO stage extracts the routed wires at ss and ff with the kit's maximum
+and minimum RC rules, repairs setup and hold with every unchanged cell
+locked, drops the wires of each net whose pins were added, moved or resized,
+and routes them again, with antenna repair.
+
+The finish stage fills the rows, writes ``final.odb``, ``final.def`` and
+``final.v``, streams ``final.gds`` with KLayout and checks that the GDS holds
+every instance of the database, the nine SRAMs included, and no empty cell.
+It extracts each corner with the kit's maximum, nominal and minimum RC
+rules. ``flow/write_views.tcl`` writes the abstract LEF and the Liberty model
+of one corner per session, because a session with several corners gives the
+fast model the slow clock-to-output, and copies both modes' SDC.
+
+Sign-off feeds each supply at both ends of every met5 strap, where the chip
+can reach the block's top metal. ``scripts/power_sources.tcl`` writes these
+points to ``signoff/power_sources.toml`` from the power grid's database, so
+run it again whenever the grid changes.
 
 Constraints
 -----------
@@ -249,5 +354,8 @@ Utilization is read from the scan stage's database, before any repair, as
 the specification defines it. A failing rule is printed but lets the check
 pass when ``signoff/pending`` has a row for its section, keyed
 ``floorplan_`` and the section name (for example ``floorplan_utilization``).
-A row whose section holds no failure makes the check fail. The chain count
-is reported as not checked until the chains are stitched.
+A row whose section holds no failure makes the check fail. The chain rules
+trace the eight chains through the SCD pins of the stitched database: every
+scan flop in exactly one chain, no chain mixing domains, the allotment per
+domain, lengths within one flop inside a domain, no chain ending on a
+synchronizer's first stage, and each flop group of the schedule whole.
