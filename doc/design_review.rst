@@ -140,8 +140,7 @@ Second review
 -------------
 
 A second review of the plan, by the same method, found six more cases. Each
-is fixed in the plan and the interface specification, and the check that
-covers S2 is not built yet.
+is fixed in the plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +169,7 @@ covers S2 is not built yet.
      - The capture rule of the specification, which requires the latest
        capture clock plus hold and margins to come before the earliest
        ``clk1`` at ss and at ff.
-     - the skew script's capture check, not built yet
+     - the skew script's capture check, at ss and ff
    * - S3
      - One domain's reset, asserted asynchronously, cleared FIFO pointers
        and flags clocked by the other domain while that domain was running,

@@ -35,7 +35,7 @@ it needs.
    * - ``make route``
      - Runs global and detailed routing with antenna repair.
    * - ``make finish``
-     - Runs the ECO on the routed design, fills the rows and writes
+     - Fills the rows of the routed design and writes
        ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and the SPEF
        of each corner.
    * - ``make views``
@@ -104,12 +104,12 @@ before it in ``build/flow/stamps/``.
    * - detailed route
      - ``flow/detail_route.tcl``
      - ``6_2_route.odb``
-   * - ECO
-     - ``flow/eco.tcl``
-     - ``7_eco.odb``
    * - finish
      - ``flow/finish.tcl``
      - ``final.odb``
+   * - ECO, apart from the chain
+     - ``flow/eco.tcl``
+     - ``7_eco.odb``
 
 The SRAM views that the flow reads are run-time copies made by
 ``flow/macro_views.py`` in ``build/flow/views/``. The Liberty copies lack the
@@ -311,10 +311,14 @@ antennas with a ratio margin of 30%, the SRAM inputs included. Detailed
 routing writes its markers to ``reports/drc_route.rpt`` and repairs
 antennas again only where the detailed wires break the rules.
 
-The ECO stage extracts the routed wires at ss and ff with the kit's maximum
-and minimum RC rules, repairs setup and hold with every unchanged cell
-locked, drops the wires of each net whose pins were added, moved or resized,
-and routes them again, with antenna repair.
+The ECO stage (``make eco``) extracts the routed wires at ss and ff with
+the kit's maximum and minimum RC rules, repairs setup and hold with every
+unchanged cell locked, drops the wires of each net whose pins were added,
+moved or resized, and routes them again, with antenna repair. It is kept
+apart from the chain to GDS for now, because on the routed design
+``repair_timing`` stops with RSZ-0074, unable to rebuild a net from its
+global route, whether the wires are estimated from the global routes or
+from placement.
 
 The finish stage fills the rows, writes ``final.odb``, ``final.def`` and
 ``final.v``, streams ``final.gds`` with KLayout and checks that the GDS holds

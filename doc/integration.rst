@@ -183,8 +183,6 @@ paths through the macros are estimates at ss and ff.
 Not yet provided
 ----------------
 
-The flow stages after placement (clock tree with the skew schedule,
-routing, ECO, fill and the views) are not written yet, so none of the views
-above exists. The skew script's check that each capture register is clocked
-before its bank's next read clock is not built. No test patterns are
-provided. The block is not signed off.
+``make views`` builds the views above from a clean checkout. The block is
+not signed off, and the README lists what is open. No test patterns are
+provided.

@@ -452,9 +452,12 @@ spreads along it, with branches to the south region.
 Schedule
 ~~~~~~~~
 
-The schedule is a committed table of sink groups. Each group has a name, the
-query that selects its sinks, one offset in ns from the nominal latency of
-the ordinary clk_core registers, and its reason. Each offset lies within
+The schedule is a committed table of sink groups,
+``constraints/skew_schedule.tsv``. Each group has a name, the query that
+selects its sinks, one offset in ns from the nominal latency of the ordinary
+clk_core registers, and its reason. The skew check writes each group's
+achieved latency at a corner to ``reports/skew_schedule_CORNER.tsv`` beside
+the database, which is the table to hand over. Each offset lies within
 1.5 ns of that latency and must be met within 0.25 ns at both ss and ff. The
 first schedule has two groups.
 
@@ -542,9 +545,9 @@ pin must therefore hang close together on one branch of the tree. The
 capture registers sit behind a clock gate, and the rule applies to the gated
 clock as it reaches them. The descriptor macro's read port has the same
 property with its clocks at 0, so the register that takes its read data must
-meet the same rule against the descriptor's clock. The skew script is to check
-the rule for every register that takes macro read data, and this check is
-not built yet.
+meet the same rule against the descriptor's clock. ``scripts/check_skew.tcl``
+checks the rule at ss and at ff for every register that takes macro read
+data, the descriptor's included.
 
 Scan and clock gating
 ---------------------

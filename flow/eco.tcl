@@ -43,13 +43,17 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup and hold on the extracted wires
-# Unchanged cells are locked during legalization, so that only new and
-# resized cells move.
+# Repair setup and hold
+# Repair estimates the wires from placement, since on the routed design it
+# fails to rebuild nets from the global routes (RSZ-0074). The hold margin
+# covers the gap between those estimates and the extracted wires. Unchanged
+# cells are locked during legalization, so that only new and resized cells
+# move.
 global_route -start_incremental
+estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -20,7 +20,7 @@ FLOW_ENV := PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_R
 	SYNTH_NETLIST=$(SYNTH_NETLIST)
 OPENROAD_RUN = $(FLOW_ENV) openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan place cts route finish views skew-check skew-check-fails scan-check-fails scan-shift scan-shift-final scan-shift-fails flow-ci floorplan-check floorplan-check-fails FORCE
+.PHONY: synth floorplan place cts route eco finish views skew-check skew-check-fails scan-check-fails scan-shift scan-shift-final scan-shift-fails flow-ci floorplan-check floorplan-check-fails FORCE
 
 # Stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -156,6 +156,8 @@ $(FLOW_BUILD)/6_2_route.odb: $(STAMPS)/route
 route: $(FLOW_BUILD)/6_2_route.odb
 
 # ECO on the routed database
+# The stage is kept apart from the chain to GDS, because repair_timing stops
+# in it with RSZ-0074 on the routed design.
 $(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
 	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(STAMPS)/route)
 
@@ -163,8 +165,10 @@ $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_eco.log $(PROJECT_ROOT)/flow/eco.tcl
 
 # Fill, netlist, parasitics and GDS
-$(STAMPS)/finish: $(FLOW_BUILD)/7_eco.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/eco)
+eco: $(FLOW_BUILD)/7_eco.odb
+
+$(STAMPS)/finish: $(FLOW_BUILD)/6_2_route.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/route)
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log $(PROJECT_ROOT)/flow/finish.tcl

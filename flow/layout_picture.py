@@ -31,10 +31,10 @@ def main():
     view.load_layout(def_path, options, True)
     view.max_hier()
 
-    # Leave out the taps, which would cover every row at this scale
+    # Leave out the taps and the fill, which would cover every row at this scale
     layout = view.cellview(0).layout()
     for cell in layout.each_cell():
-        if "tapvpwrvgnd" in cell.name:
+        if any(kind in cell.name for kind in ("tapvpwrvgnd", "__fill_", "__decap_")):
             cell.clear()
 
     # Drop the die area, which the reader puts on the outline layer too
@@ -44,11 +44,15 @@ def main():
     layout.top_cell().shapes(outline).clear()
     view.add_missing_layers()
 
-    # Show outlines, blockages and pins only
+    # Show outlines, blockages, pins and the met4 wires of a routed design
     for layer in view.each_layer():
         name = layer.source_name or layer.name or ""
-        keep = name.startswith(("OUTLINE", "BLOCKAGE", "met2.PIN", "met3.PIN"))
+        keep = name.startswith(("OUTLINE", "BLOCKAGE", "met2.PIN", "met3.PIN")) or name.split()[0] == "met4"
         layer.visible = keep
+        if name.split()[0] == "met4":
+            layer.fill_color = 0x404040
+            layer.frame_color = 0x404040
+            layer.dither_pattern = 0
         if name.startswith("OUTLINE"):
             layer.fill_color = 0x80b0ff
             layer.frame_color = 0x80b0ff

@@ -7,3 +7,8 @@ ci-1,2026-12-22,bcf1a08,global placement (CI),,,,,,,floorplan check failed: util
 ci-2,2026-12-22,55c0484,global placement (CI),,,,,,,utilization 48.0%; floorplan check failed on a 245.7 um corridor; passes with the corridor rule of the next commit
 place-4,2026-12-22,uncommitted flow of 0589abd with capture registers fixed,global route estimate,-0.152,-1.118,0.073,3,,952265,capture registers beside their banks; bank read 5.03 ns; 16 farrow endpoints
 ci-3,2026-12-22,09d05a5,global placement (CI),,,,,,,whole make ci passed in a clean clone in 36 minutes; capture rule and its fault case pass
+place-5,2026-12-22,5d1ffd4,detailed placement,0.024,0.000,0.079,10,,750577,frozen RTL; outline 3088.44 x 2059.04 um taken at freeze
+place-6,2026-12-22,19acd36,detailed placement,-0.089,-0.089,0.079,10,,752230,chains stitched; one Farrow endpoint in lane stage 2
+cts-1,2026-12-22,uncommitted flow before 10954ea on the place-4 netlist,clock tree,-0.421,-33.2,-0.027,,,993171,clk_core insertion 5.375 ns and skew 2.484 ns at ss
+cts-2,2026-12-22,10954ea,clock tree,-0.086,-0.587,-0.030,,,788449,clk_core insertion 4.982 ns and skew 2.163 ns at ss; global route of this tree read -2.904 ns
+cts-3,2026-12-22,fafa739,clock tree,-0.167,-0.522,-0.018,,,,clk_core insertion 4.219 ns and skew 1.248 ns at ss; ff meets every clock target
