@@ -7,20 +7,6 @@ if {![grt::have_routes]} {
 }
 set_routing
 
-# Count the markers of a router DRC report
-proc count_markers {report} {
-    if {![file exists $report]} {
-        error "detail_route: no DRC report $report"
-    }
-    set text [read [open $report]]
-    set markers [regexp -all -line {^\s*violation type:} $text]
-    set places [regexp -all -line {^\s*bbox = } $text]
-    if {$markers != $places} {
-        error "detail_route: $report has $markers markers but $places places"
-    }
-    return $markers
-}
-
 # Route
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports

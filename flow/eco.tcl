@@ -89,20 +89,6 @@ puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 
-# Count the markers of a router DRC report
-proc count_markers {report} {
-    if {![file exists $report]} {
-        error "eco: no DRC report $report"
-    }
-    set text [read [open $report]]
-    set markers [regexp -all -line {^\s*violation type:} $text]
-    set places [regexp -all -line {^\s*bbox = } $text]
-    if {$markers != $places} {
-        error "eco: $report has $markers markers but $places places"
-    }
-    return $markers
-}
-
 # Route the changed nets and repair antennas
 set drc $reports/drc_eco.rpt
 file delete $drc

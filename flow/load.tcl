@@ -50,3 +50,17 @@ proc save_stage {name} {
     write_db $::env(FLOW_BUILD)/$name.odb
     puts "flow: wrote $::env(FLOW_BUILD)/$name.odb"
 }
+
+# Count the markers of a router DRC report
+proc count_markers {report} {
+    if {![file exists $report]} {
+        error "no DRC report $report"
+    }
+    set text [read [open $report]]
+    set markers [regexp -all -line {^\s*violation type:} $text]
+    set places [regexp -all -line {^\s*bbox = } $text]
+    if {$markers != $places} {
+        error "$report has $markers markers but $places places"
+    }
+    return $markers
+}

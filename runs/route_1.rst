@@ -63,3 +63,47 @@ estimates.
 
 The finish stage therefore reads the detailed route directly, and the ECO is
 kept apart from the chain to GDS. The hold misses at ff remain for it.
+
+Sign-off
+--------
+
+A whole ``signoff run`` on ``final.odb`` and ``final.gds`` gave these
+results. The crossings check failed in that run for want of ``[[crossing]]``
+entries, and passed when run again with the entries now in the
+configuration. The recorded run in ``runs/signoff.csv`` was made with them.
+
+.. code-block:: text
+
+   PASS  size, design, structure, bench, equiv, gatesim, coverage, mutants, rtl
+   PASS  parasitics, corners, placement, grid, antenna, constrained, sdc, exceptions
+   PASS  power, macros, routing, ir, lvs, drc, goals
+   FAIL  electrical   slew/func/ss_100C_1v60: 1216 pins over; worst dac_reset/_4_/A 2.27 ns (at most 0.5)
+   FAIL  slack        setup/func/ss_100C_1v60: -2.3165 ns, reader/entry3[0]$_DFF_P_/Q to reader/history[4][15]$_DFFE_PP_/D
+   FAIL  slack        hold/func/ff_n40C_1v95: -0.23315 ns, banks/bank[4].write_word[3]$_DFF_P_/Q to banks/bank[4].macro/macro/din0[3]
+   FAIL  clocks       slew/func/tt_025C_1v80: 541.28 ps (at most 150), banks/bank[1].write_word[31]$_DFF_P_/CLK; 96 of 7229 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+   * - setup slack at ss, tt, ff (func)
+     - -2.316, +3.961, +4.543 ns
+   * - hold slack at ss, tt, ff (func and shift)
+     - -0.574, -0.385, -0.233 ns
+   * - power on the workload run at tt
+     - 162.2 mW
+   * - static IR drop, VDD and VSS
+     - 0.45% and 0.44% (8.1 mV)
+   * - cell area, utilization as signoff counts it
+     - 760,129 um2, 51.7%
+   * - wire length
+     - 3.84 m, 1.51 on met1, 1.25 on met2, 0.87 on met3, 0.21 on met4
+
+The project's own checks ran on the same database with the extracted SPEF
+of each corner. The skew check failed at ss and passed at ff, the hold
+buffers took 0.24% of the cell area, the scan shift passed on ``final.v``
+with 29,264 bits and none wrong, and the reset X check and floorplan check
+passed. ``runs/route_1_skew_schedule.tsv`` holds each group's achieved
+latency at both corners, and ``runs/route_1_paths.txt`` the worst path of
+each group.
