@@ -45,8 +45,8 @@ SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical are open.
 
 ## Targets against results
 
-Bench figures come from signoff's function checks, in CI on commit
-`01454c9`. Layout figures come from run route-1 (runs/route_1.rst) on the
+Bench figures come from signoff's function checks, in the whole CI command,
+which passed in a clean clone on commit `935e0ea`. Layout figures come from run route-1 (runs/route_1.rst) on the
 frozen RTL: the whole sign-off run in `build/signoff/full` and the project's
 own checks on the same `final.odb` with its extracted SPEF. Every figure on
 paths through the SRAMs rests on their typical-only timing view and is an
