@@ -370,6 +370,20 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# Width plus height of the box around a set of pins
+proc cluster_spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set small_spread [dbu 120]
+set direct_clusters 0
+
 # Clone the clock gates, one for each local cluster of registers
 # A clone copies every connection but its clock pins, and each gate is
 # placed at the centre of its own cluster.
@@ -411,9 +425,12 @@ foreach gate $gates {
         # Drive the cluster from one clkbuf_16 beside its gate
         # A gate is too weak for more than three registers (five reached a
         # slew of 159 ps at tt), and the tree builder's two levels below it
-        # made the gated trees about 0.3 ns deeper than one buffer.
-        if {[llength $cluster] <= 3} {
+        # made the gated trees about 0.3 ns deeper than one buffer. It is
+        # also too weak for registers far apart: two 240 um apart, with two
+        # antenna diodes on the net, reached 150.58 ps at tt in route-5.
+        if {[llength $cluster] <= 3 && [cluster_spread $cluster] <= $small_spread} {
             incr index
+            incr direct_clusters
             continue
         }
         set label [string map {\\ "" [ "" ] "" / _ . _} [$net getName]]
@@ -429,7 +446,7 @@ foreach gate $gates {
     }
     puts [format "cts: %-40s %4d registers, %d clusters" [string map {\\ ""} [$gate getName]] [llength $registers] [llength $clusters]]
 }
-puts "cts: [llength $gates] clock gates, $clones clones added"
+puts "cts: [llength $gates] clock gates, $clones clones added, $direct_clusters clusters driven by their gate alone"
 
 # Root buffer at the port
 set port [[$block findBTerm clk_core] getBBox]
@@ -707,6 +724,43 @@ clock_tree_synthesis -clk_nets [join [concat [lmap tap $tree_taps {$tap getName}
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_max_diameter 120 -apply_ndr none
+
+# Drive each other tree's root from beside its pin
+# The tree builder places a root buffer at the centre of its sinks and
+# leaves the port net unbuffered up to it. In route-5 the clk_dac root
+# stood about 950 um from the pin, and the port net, with an antenna diode
+# on it, reached 0.633 ns of slew at ss against 0.5. A buffer placed at the
+# pin before the builder ran was moved back to the centre (run grt-5), so a
+# repeater chain from the pin to the root buffer is laid after it.
+set port_reach [dbu 250]
+set core_trunk $trunk_nets
+foreach clock {clk_stor clk_dac clk_reg} {
+    set bterm [$block findBTerm $clock]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set box [$bterm getBBox]
+    set pin_point [list [$box xCenter] [$box yCenter]]
+    if {[llength $loads] != 1} {
+        error "cts: $clock port net has [llength $loads] loads after the tree, one root buffer expected"
+    }
+    set root_inst [[lindex $loads 0] getInst]
+    lassign [centre $root_inst] x y
+    set distance [expr {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])}]
+    if {$distance <= $port_reach} {
+        puts [format "cts: %s root buffer %.0f um from its pin" $clock [um $distance]]
+        continue
+    }
+    set tail [repeat_to ${clock}_port $net $pin_point [list $x $y] [dbu 20] 1]
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $tail
+    puts [format "cts: %s root buffer %.0f um from its pin, driven by a chain from the pin" $clock [um $distance]]
+}
+set port_nets [lrange $trunk_nets [llength $core_trunk] end]
+set trunk_nets $core_trunk
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: trees built after [expr {[clock seconds] - $started}] s"
@@ -931,8 +985,8 @@ foreach iterm $macro_pins {
 # repair with heap errors in the router before.
 create_ndr -name clock_trunk -spacing {met3:met4 0.6}
 set rule [$block findNonDefaultRule clock_trunk]
-foreach net [concat [list $root] $trunk_nets] { $net setNonDefaultRule $rule }
-puts "cts: [expr {[llength $trunk_nets] + 1}] trunk nets take the wide spacing rule"
+foreach net [concat [list $root] $trunk_nets $port_nets] { $net setNonDefaultRule $rule }
+puts "cts: [expr {[llength $trunk_nets] + [llength $port_nets] + 1}] trunk nets take the wide spacing rule"
 global_connect
 puts "cts: clock structure done after [expr {[clock seconds] - $started}] s"
 

@@ -69,8 +69,14 @@ set diodes [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diod
 puts "global_route: $diodes antenna diodes"
 
 # Repair the slew that the diodes add
+# The detailed route's antenna rounds add more diodes (353 on 104 nets in
+# route-5), and extraction reads long nets up to a third slower than these
+# estimates: nets repaired to 0.45 ns here reached 0.50 to 0.60 ns at ss in
+# sign-off. The 30% margin aims at 0.35 ns. The new buffers speed up their
+# paths, so hold is repaired again behind them.
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 30 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
