@@ -37,9 +37,16 @@ puts "global_route: no overflow"
 # The routed estimates load many nets past the 0.5 ns slew limit that the
 # placement's repair met. The margins leave room for the antenna diodes that
 # follow. conb_1 keeps a site free each side in legalization to avoid npc.2.
+# Wires are cut at 300 um: in route-5 every data net over the slew limit at
+# ss was a single buffer driving 440 to 760 um of wire, whose detailed route
+# then took a row of antenna diodes at the far end (up to 0.60 ns). A margin
+# of 30% after the diodes did not reach them (run grt-6: the segments that
+# repair added there were long again once routed, and setup lost 0.27 ns
+# with no timing repair behind it), so the cut comes here, ahead of timing
+# repair.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20 -max_wire_length 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -69,14 +76,8 @@ set diodes [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diod
 puts "global_route: $diodes antenna diodes"
 
 # Repair the slew that the diodes add
-# The detailed route's antenna rounds add more diodes (353 on 104 nets in
-# route-5), and extraction reads long nets up to a third slower than these
-# estimates: nets repaired to 0.45 ns here reached 0.50 to 0.60 ns at ss in
-# sign-off. The 30% margin aims at 0.35 ns. The new buffers speed up their
-# paths, so hold is repaired again behind them.
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 30 -cap_margin 10
-repair_timing -hold -hold_margin 0.05
+repair_electrical -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
