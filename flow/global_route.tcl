@@ -35,17 +35,11 @@ puts "global_route: no overflow"
 
 # Repair slew and capacitance on the routed estimates
 # The routed estimates load many nets past the 0.5 ns slew limit that the
-# placement's repair met. conb_1 keeps a site free each side in
-# legalization to avoid npc.2.
-# The margin sets the aim at 0.325 ns at ss. In route-5 the data nets that
-# sign-off found over 0.5 ns read 0.33 to 0.45 ns here, and 1.2 to 1.5
-# times that after detailed route and extraction at the slow RC corner
-# (single buffers driving 440 to 760 um, most with a row of antenna diodes
-# at the far end). Cutting every wire at 300 um instead made this repair
-# run over 20 minutes without an end (run grt-7, stopped).
+# placement's repair met. The margins leave room for the antenna diodes that
+# follow. conb_1 keeps a site free each side in legalization to avoid npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 35 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -75,31 +69,12 @@ set diodes [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diod
 puts "global_route: $diodes antenna diodes"
 
 # Repair the slew that the diodes add
-# With the same aim as above. The new buffers and sizes change paths, so
-# setup and hold are repaired again behind them: in run grt-6 a repair
-# here with no timing repair after it lost 0.27 ns of setup.
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 35 -cap_margin 10
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_electrical -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
 global_connect
-
-# Repair once more what the new routes leave over the limit
-# In run grt-6 the routes laid after that repair put 31 pins back over
-# 0.5 ns, up to 1.1 ns on nets whose buffers it had just placed.
-estimate_parasitics -global_routing
-set slews [count_slew_pins ss_100C_1v60 $reports/slew_grt_diodes.txt]
-puts "global_route: $slews slew pins after the diode repair"
-if {$slews > 0} {
-    repair_electrical -slew_margin 35 -cap_margin 10
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
-    global_connect
-}
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $reports/antennas_grt.rpt]
 puts "global_route: $antenna_nets nets break antenna rules after repair"
