@@ -333,7 +333,13 @@ Clock trees
 The clock tree stage takes the macros' clock pins off clk_core and places
 the clk_core trunk by script from the port to the read channel and to tap
 points in the south region. The tree builder then works below each tap,
-below each clock gate and for clk_stor, clk_dac and clk_reg. Each macro clock
+below each clock gate and for clk_stor, clk_dac and clk_reg. The builder
+places those three trees' root buffers at the centre of their sinks, up to
+about 950 um from the pin, so once the trees are built a chain of clock
+inverters, whose last stage restores the polarity, is laid from beside each
+pin to its root buffer. Each clone of a
+clock gate drives its cluster through a leaf buffer, unless the cluster
+holds at most three registers within 120 um of width plus height. Each macro clock
 pin is hung at the offset that ``constraints/skew_schedule.tsv`` gives it,
 a bank's read clock on the branch of its capture registers. Setup and hold
 are then repaired at ss and ff together on propagated clocks, with a hold

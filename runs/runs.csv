@@ -37,3 +37,7 @@ route-4,2026-12-23,8de23b9 (cts-25) from the 4_place.odb of route-3 at 4 threads
 eco-3,2026-12-23,beb73f7 on route-3 6_2_route.odb,ECO to its end (result refused by its own comparison),0.522,0,0.050,,0,,70 minutes; hold ff -0.029 to +0.050 ns; slew pins 175 to 210 (125 diode pins and 59 clock pins after two antenna rounds); saved as 7_eco_failed.odb
 grt-5,2026-12-23,root buffers at the clk_stor clk_dac and clk_reg pins (not kept),global route,-0.121,,0.055,0,,,the tree builder moved each new root buffer to its own root point; clk_dac port net still 0.85 ns (estimate); 62 slew pins with most of them antenna diodes on two data nets
 route-5,2026-12-23,7d04c08 (release 1.0; make signoff in a clean checkout),GDS and whole sign-off,0.502,0,0.033,0,0,605419,SIGNOFF FAIL: clocks (tt clock pin slew 150.58 ps on 2 pins) and electrical open (91 slew pins at ss); insertion 3.343 ns and skew 0.538 ns at ss; IR 0.33%; power 134.0 mW; DRC LVS antennas pass
+cts-27,2026-12-23,e9c8402 on the 4_place.odb of route-5 (8 threads),clock tree,-0.067,-0.241,0.048,,,637053,repeater chains from the clk_stor clk_dac and clk_reg pins to their root buffers (409 944 and 253 um away); 29 gate clusters of up to 3 registers within 120 um driven by the gate alone and the rest by a leaf buffer; estimates at ss: clk_core insertion 3.392 ns and skew 0.485 ns; clk_dac insertion 1.456 ns; tt clock slew 147 ps; capture margin +0.163 ns
+grt-6,2026-12-23,e9c8402 (cts-27),global route,-0.391,-2.668,0.050,0,,,slew margin 30% after the diodes with no timing repair behind it: 3202 cells resized and 447 buffers added but 31 slew pins left (up to 1.10 ns on nets rerouted after it) and setup 0.27 ns worse than route-5; 37 antenna nets; 2025 diodes; not kept
+grt-7,2026-12-23,572d51f (cts-27),global route (stopped),,,,0,,,repair_design with -max_wire_length 300 ran 20 minutes on its first pass without an end (the tool's own length for the buffers is 1798 um); stopped; not kept
+grt-8,2026-12-23,13319d1 (cts-27 in a clean-checkout build of e9c8402),global route (stopped),,,,0,,,slew margin 35% in both repairs after global route with setup and hold repair behind the diode repair; the first repair pass (single-threaded) ran 40 minutes without an end where the 20% pass takes 13; stopped; not kept
