@@ -41,3 +41,4 @@ cts-27,2026-12-23,e9c8402 on the 4_place.odb of route-5 (8 threads),clock tree,-
 grt-6,2026-12-23,e9c8402 (cts-27),global route,-0.391,-2.668,0.050,0,,,slew margin 30% after the diodes with no timing repair behind it: 3202 cells resized and 447 buffers added but 31 slew pins left (up to 1.10 ns on nets rerouted after it) and setup 0.27 ns worse than route-5; 37 antenna nets; 2025 diodes; not kept
 grt-7,2026-12-23,572d51f (cts-27),global route (stopped),,,,0,,,repair_design with -max_wire_length 300 ran 20 minutes on its first pass without an end (the tool's own length for the buffers is 1798 um); stopped; not kept
 grt-8,2026-12-23,13319d1 (cts-27 in a clean-checkout build of e9c8402),global route (stopped),,,,0,,,slew margin 35% in both repairs after global route with setup and hold repair behind the diode repair; the first repair pass (single-threaded) ran 40 minutes without an end where the 20% pass takes 13; stopped; not kept
+route-6,2026-12-23,6e2b25f (clock trees from a clean checkout of e9c8402; global route on from fb393ab; no stage input differs),GDS and whole sign-off,0.571,0,0.033,0,0,605837,SIGNOFF OPEN: electrical open (97 slew pins at ss on long diode-loaded data nets; clk_dac port net repaired by its repeater chain); clocks pass (tt clock pin slew 144.37 ps); insertion 3.345 ns and skew 0.524 ns at ss; IR 0.33%; power 134.2 mW; DRC LVS antennas pass

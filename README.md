@@ -13,7 +13,7 @@ asynchronous clocks (core 78.75 MHz, storage 75 MHz, DAC 61.44 MHz, register
 port 25 MHz) and nine SRAM macros. The instrument carries two engines, one
 per channel.
 
-![Routed design of run route-5: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
+![Routed design of run route-6: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
 
 The interface specification (doc/interface.rst) gives everything seen at the
 ports and registers, the specification (doc/specification.rst) the plan,
@@ -23,17 +23,24 @@ written skew schedule.
 
 ## Status
 
-**Release 1.0 is commit `7d04c08` (tag `v1.0`). It is not signed off.**
-`make signoff` ran once in a clean checkout of that commit, with an empty
-build folder and 8 threads (run route-5, runs/route_5.rst). It met setup
-and hold in both modes at ss, tt and ff, the static IR drop, DRC, LVS,
-antennas, equivalence, the gate-level runs and crossings, and every clk_core
-target of the skew schedule at ss and ff, and ended SIGNOFF FAIL: the clock
-pin slew at tt missed by 0.58 ps on two pins, and slew at ss stayed open.
-Both stand in signoff/pending, the first added after the release run. The
-chain to GDS has not changed since the release commit. Later commits change
-the ECO stage, which stands outside it, the documents, the run records and
-the pending list.
+**Nothing is signed off yet.** The latest build is run route-6
+(runs/route_6.rst): `make signoff` at 8 threads on commit `6e2b25f`, its
+clock tree stage and all before it made in a clean checkout of commit
+`e9c8402` with an empty build folder, and global route onwards in a clean
+checkout of commit `fb393ab` with that build folder copied in; no stage's
+inputs differ between the three commits up to the clock trees, and none from
+global route on between the last two. It ended SIGNOFF OPEN: 27 checks
+passed, among them clocks, which route-5 failed, and electrical stayed open
+under its pending row (97 pins over the slew limit at ss). Every figure
+below is from route-6 unless the table says otherwise.
+
+**Release 1.0 is commit `7d04c08` (tag `v1.0`), run route-5
+(runs/route_5.rst).** It is not signed off: `make signoff` in a clean
+checkout of that commit ended SIGNOFF FAIL on the clock pin slew at tt
+(150.58 ps on two pins) and with slew at ss open (91 pins). Since then the
+clock tree stage drives the clk_stor, clk_dac and clk_reg roots through
+repeater chains from their pins and gives spread clusters of a cloned clock
+gate a leaf buffer; global route is as in the release.
 
 The RTL is frozen at commit `ff2c941` with `LANES` = 1. The outline was
 derived again with it at 48% utilization and 1.5:1: a core of 3,032.78 x
@@ -44,8 +51,8 @@ report, a review finding or a failing test.
 
 | item | state |
 |---|---|
-| clock pin slew at tt | open (signoff/pending, `mudgee_rob:clocks` and `skew_check`): 150.58 ps against 150 in route-5, on the two registers of the cloned Farrow clock gate `farrow/gate3/gate_4`, which stand about 240 um apart with two antenna diodes on the unbuffered gated net. Route-3, on the earlier tree, had 144 ps. No attempt yet |
-| slew at ss | open (signoff/pending, `mudgee_rob:electrical`): 91 pins over 0.5 ns in route-5. The `clk_dac` port net reaches 0.633 ns, loaded by an antenna diode on its way to a root buffer that the tree builder places about 950 um from the pin (a root buffer at the pin was moved by the tree builder to the same place, run grt-5). The rest, under 0.60 ns, are diode pins and data nets that the detailed route's antenna rounds loaded after repair |
+| clock pin slew at tt | closed in route-6: 144.37 ps, at most 150. In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
+| slew at ss | open (signoff/pending, `mudgee_rob:electrical`): 97 pins over 0.5 ns in route-6, worst 0.595 ns at a bank `din0` input. They lie on 20 data nets, nearly all one repair buffer driving 437 to 770 um, most with a row of antenna diodes at the far end, which the repairs after global route read at 0.33 to 0.45 ns. Wider repair margins there were tried and not kept (runs grt-6 to grt-8, runs/route_6.rst). The `clk_dac` port net (0.633 ns in route-5) now passes through a repeater chain from the pin |
 | ECO stage | not in the chain to GDS. Run eco-3 took route-3 through repair, an incremental route and two antenna rounds to 0 markers in 70 minutes and repaired hold, but its own comparison refused the result because the antenna rounds raised the slew pins from 175 to 210 (runs/eco_2.rst) |
 | data-flow placement in the south region | open: unit fences (run place-7) put the reader and fill together but cost 6.6 ns before repair on the one-lane netlist (place-8), so the flow places without them |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
@@ -53,9 +60,9 @@ report, a review finding or a failing test.
 
 ## Targets against results
 
-Bench figures come from signoff's function checks in the release run, and
+Bench figures come from signoff's function checks in run route-6, and
 match those of the whole CI command, which passed in a clean clone of
-commit `26461bc`. Layout figures come from run route-5: the whole sign-off
+commit `fb393ab`. Layout figures come from run route-6: the whole sign-off
 run in `build/signoff/full`, recorded in runs/signoff.csv, and the
 project's own checks on the same `final.odb` with its extracted SPEF. Every
 figure on a path through the SRAMs rests on their typical-only timing view
@@ -63,37 +70,37 @@ and is an estimate.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-5 |
-| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-5 |
-| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-5 |
+| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-6 |
+| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-6 |
+| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-6 |
 | two-lane build (`make bench-lanes2`) | every run passes | 12 of 12 | CI |
 | line and branch coverage | at least 90% | 99.57% and 99.29% | CI |
-| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | CI, route-5 |
+| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | CI, route-6 |
 | descriptor queue proofs (`make formal-descriptor`) | every task as expected | pass | CI |
-| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-5 |
-| utilization before the tree and repair | 48% within one point | 47.8% | route-5 |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.502, +4.148, +4.688 ns | route-5 |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.251, +0.078, +0.033 ns | route-5 |
-| setup and hold slack, shift, worst | 0 or more | +20.328, +0.033 ns | route-5 |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.343, 1.315 ns | route-5, scripts/check_skew.tcl |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.538, 0.223 ns | route-5 |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.916 and 0.118 ns | route-5 |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.219, +0.115 ns | route-5 |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.028, -0.003 ns | route-5 |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.166, +0.055 ns worst | route-5 |
-| clock pin slew at tt | at most 150 ps | **150.58 ps** on 2 pins | route-5 |
-| port skew | at most 0.5 ns | 0.186 ns | route-5 |
-| hold buffers | at most 8% of cell area | 0.12% (83 cells) | route-5, scripts/check_hold_area.tcl |
-| slew at ss | at most 0.5 ns | **91 pins over**, worst 0.633 ns | route-5 |
-| capacitance and fanout | within the limits | pass | route-5 |
-| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-5 |
-| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-5 |
-| equivalence, gate-level runs, crossings | pass | pass | route-5 |
-| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% and 0.33% | route-5 |
-| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.0 mW | route-5 |
-| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-5, scripts/scan_shift.sh |
-| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-5, scripts/reset_xcheck.sh |
-| floorplan and scan rules | every rule | pass | route-5, scripts/check_floorplan.tcl |
+| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-6 |
+| utilization before the tree and repair | 48% within one point | 47.8% | route-6 |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.571, +4.146, +4.686 ns | route-6 |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.262, +0.089, +0.033 ns | route-6 |
+| setup and hold slack, shift, worst | 0 or more | +20.329, +0.033 ns | route-6 |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.345, 1.329 ns | route-6, scripts/check_skew.tcl |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.524, 0.221 ns | route-6 |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.876 and 0.121 ns | route-6 |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.228, +0.119 ns | route-6 |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.024, -0.001 ns | route-6 |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.165, +0.054 ns worst | route-6 |
+| clock pin slew at tt | at most 150 ps | 144.37 ps | route-6 |
+| port skew | at most 0.5 ns | 0.179 ns | route-6 |
+| hold buffers | at most 8% of cell area | 0.13% (88 cells) | route-6, scripts/check_hold_area.tcl |
+| slew at ss | at most 0.5 ns | **97 pins over**, worst 0.595 ns | route-6 |
+| capacitance and fanout | within the limits | pass | route-6 |
+| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-6 |
+| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-6 |
+| equivalence, gate-level runs, crossings | pass | pass | route-6 |
+| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% and 0.33% | route-6 |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.2 mW | route-6 |
+| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-6, scripts/scan_shift.sh |
+| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-6, scripts/reset_xcheck.sh |
+| floorplan and scan rules | every rule | pass | route-6, scripts/check_floorplan.tcl |
 
 ## Using the repository
 
