@@ -164,7 +164,8 @@ skew-check-fails: $(FLOW_BUILD)/5_cts.odb
 
 # Global route and antennas
 $(STAMPS)/grt: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/cts)
+	$(call update_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/row_repeaters.tcl \
+		$(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/cts)
 
 $(FLOW_BUILD)/6_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/6_1_grt.log $(PROJECT_ROOT)/flow/global_route.tcl

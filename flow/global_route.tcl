@@ -22,6 +22,18 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# Repeat the wires that cross a bank row
+# Each repeater stands in a gap between banks or in the corridor, at the
+# row's mid height. conb_1 keeps a site free each side in legalization to
+# avoid npc.2.
+source $::env(PROJECT_ROOT)/flow/row_repeaters.tcl
+set repeaters [row_repeaters sky130_fd_sc_hd__buf_8]
+puts "global_route: $repeaters row repeaters"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+check_placement -verbose
+
 # Route
 # Without -allow_congestion the router stops with an error (GRT-0116) on any
 # overflow that its extra iterations leave. The congestion report can list
@@ -36,8 +48,7 @@ puts "global_route: no overflow"
 # Repair slew and capacitance on the routed estimates
 # The routed estimates load many nets past the 0.5 ns slew limit that the
 # placement's repair met. The margins leave room for the antenna diodes that
-# follow. conb_1 keeps a site free each side in legalization to avoid npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# follow.
 estimate_parasitics -global_routing
 repair_electrical -slew_margin 20 -cap_margin 20
 global_route -start_incremental
@@ -101,5 +112,6 @@ puts $figures "hold_wns_ss [format %.3f [sta::worst_slack -min -corner $slow]]"
 puts $figures "slew_violations $slews"
 puts $figures "antenna_nets $antenna_nets"
 puts $figures "antenna_diodes $diodes"
+puts $figures "row_repeaters $repeaters"
 close $figures
 puts [read [open $reports/figures_grt.txt]]
