@@ -368,6 +368,22 @@ antennas with a ratio margin of 30%, the SRAM inputs included. Detailed
 routing writes its markers to ``reports/drc_route.rpt`` and repairs
 antennas again only where the detailed wires break the rules.
 
+Before it routes, the stage puts a repeater (``row_repeater_N``, a
+``buf_8`` that the later repair may resize) on every signal wire that
+crosses a row of banks, from ``flow/row_repeaters.tcl``. The banks obstruct
+met1 to met4 over 97% or more of their area, so such a wire runs through a
+gap between banks or through the west corridor, mostly on met2, for at
+least the 416.5 um of the row's height. Repair cannot split it: its buffer
+falls on the straight line over the macro, and legalization moves it back
+to the row's edge. The step finds each signal net, off the clock network,
+whose driver lies on one side of a row and some of whose loads lie on the
+other, puts the repeater in the gap or corridor that the shortest way round
+takes, at the row's mid height, and moves the far loads onto its output.
+The new net is checked again, so a wire that crosses both rows gets a
+repeater in each. Run route-6 showed the need: 20 nets where one buffer
+drove 440 to 810 um through the gaps broke the 0.5 ns slew limit at ss
+(``runs/route_7.rst``).
+
 The ECO stage reads ``6_2_route.odb``, extracts the routed wires at ss and
 ff with the kit's maximum and minimum RC rules, and repairs slew, setup and
 hold on them. It then legalizes the new and resized cells with every

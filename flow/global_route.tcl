@@ -22,18 +22,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Repeat the wires that cross a bank row
-# Each repeater stands in a gap between banks or in the corridor, at the
-# row's mid height. conb_1 keeps a site free each side in legalization to
-# avoid npc.2.
-source $::env(PROJECT_ROOT)/flow/row_repeaters.tcl
-set repeaters [row_repeaters sky130_fd_sc_hd__buf_8]
-puts "global_route: $repeaters row repeaters"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_connect
-check_placement -verbose
-
 # Route
 # Without -allow_congestion the router stops with an error (GRT-0116) on any
 # overflow that its extra iterations leave. The congestion report can list
@@ -48,12 +36,30 @@ puts "global_route: no overflow"
 # Repair slew and capacitance on the routed estimates
 # The routed estimates load many nets past the 0.5 ns slew limit that the
 # placement's repair met. The margins leave room for the antenna diodes that
-# follow.
+# follow. conb_1 keeps a site free each side in legalization to avoid npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
 repair_electrical -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Repeat the wires with slow estimates that cross a bank row
+# Each repeater stands in a gap between banks or in the corridor, near the
+# height that halves its wire. In route-6 the nets that broke the slew limit
+# had estimates of 0.33 ns or more, and extraction read such nets up to 1.7
+# times their estimates, so nets from 0.28 ns are repeated. With a repeater
+# on every crossing wire ahead of global route (294 on the route-6 clock tree
+# database), the router was still in overflow after 49 iterations and then
+# dropped a clock net's wide-wire rule.
+source $::env(PROJECT_ROOT)/flow/row_repeaters.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+set repeaters [row_repeaters sky130_fd_sc_hd__buf_8 0.28]
+puts "global_route: $repeaters row repeaters"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repeaters.rpt
+global_connect
 
 # Repair setup, then hold, at the slow and fast corners together
 # The routed estimates are the last before extraction, and a change here

@@ -4,22 +4,25 @@
 # wire from one side of a bank row to the other runs through a 60 um gap
 # between banks or through the west corridor, mostly on met2, for at least
 # the 416.5 um of the row's height. In route-6 the signed-off slew at ss
-# broke 0.5 ns on 20 such nets: one buffer at the mouth of a gap drove 440
-# to 770 um of met1 and met2 (net42189: 314 um of met1 and 499 um of met2,
+# broke 0.5 ns on 20 such nets, where one buffer drove pins 440 to 770 um
+# apart through a gap on met1 and met2 (net42189: 314 um of met1 and 499 um of met2,
 # 1.42 kOhm and 167 fF extracted at ss), where the estimates of global route
 # read 0.33 to 0.45 ns. Repair cannot split these wires itself: it puts its
 # buffer on the straight line across the macro, and legalization moves it
 # back to the row's edge.
 #
-# This step runs on the clock tree database before global route. For each
+# The step runs on the global routes, after the first repair. For each
 # signal net whose driver lies on one side of a bank row and some of whose
-# loads lie on the other, it puts a buffer in the gap or corridor that the
-# shortest way round takes, at the row's mid height, and moves the far
-# loads onto the buffer's output. The new net is checked again, so a wire
-# that crosses both rows gets a repeater in each. Clock nets are left to the
-# clock tree stage. Repair after global route sizes the new buffers.
+# loads lie beyond the row's middle on the other (a pin on a bank's far face
+# counts), with a worst slew at those loads of at least slew_floor on the
+# routed estimates, it puts a buffer in the gap or corridor that the
+# shortest way round takes, at the height that halves the wire within the
+# middle two thirds of the row, and moves the far loads onto the buffer's
+# output. The new net is checked again without the floor, so a wire that
+# crosses both rows gets a repeater in each. Clock nets are left to the clock
+# tree stage. The repair after this step sizes the new buffers.
 
-proc row_repeaters {master} {
+proc row_repeaters {master {slew_floor 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round(5.0 * $dbu)}]
@@ -64,6 +67,7 @@ proc row_repeaters {master} {
         lappend work $net
     }
     set count 0
+    set groups {}
     while {[llength $work] > 0} {
         set net [lindex $work end]
         set work [lrange $work 0 end-1]
@@ -76,16 +80,19 @@ proc row_repeaters {master} {
         if {!$ok} { error "row_repeaters: no place for [[$driver getInst] getName]" }
         dict for {span passes} $row_passes {
             lassign $span y0 y1
+            set middle [expr {($y0 + $y1) / 2}]
             if {$dy >= $y0 && $dy <= $y1} continue
             set far {}
             set sum 0
+            set sum_y 0
             foreach iterm [$net getITerms] {
                 if {$iterm eq $driver || ![$iterm isInputSignal]} continue
                 lassign [$iterm getAvgXY] ok lx ly
                 if {!$ok} { error "row_repeaters: no place for [[$iterm getInst] getName]" }
-                if {($dy < $y0 && $ly > $y1) || ($dy > $y1 && $ly < $y0)} {
+                if {($dy < $y0 && $ly > $middle) || ($dy > $y1 && $ly < $middle)} {
                     lappend far $iterm
                     incr sum $lx
+                    incr sum_y $ly
                 }
             }
             if {[llength $far] == 0} continue
@@ -94,17 +101,32 @@ proc row_repeaters {master} {
                 set on_clock($net) [llength [get_pins -quiet -of_objects [get_nets $name] -filter "is_clock==1"]]
             }
             if {$on_clock($net)} break
+            # Only nets that this step did not make are held to the floor
+            if {$slew_floor > 0 && ![string match row_repeater_* [$net getName]]} {
+                set worst 0
+                foreach iterm $far {
+                    set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+                if {$worst < $slew_floor} continue
+            }
             # The pass that the shortest way round takes
             set lx [expr {$sum / [llength $far]}]
+            set ly [expr {$sum_y / [llength $far]}]
             set best ""
             foreach pass $passes {
                 lassign $pass lo hi
                 set x [expr {max($lo, min($hi, ($dx + $lx) / 2 - $cell_width / 2))}]
                 set cost [expr {abs($dx - $x) + abs($lx - $x)}]
-                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x] }
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $lo] }
             }
             set x [lindex $best 1]
-            set y [expr {($y0 + $y1) / 2}]
+            # The height that halves the wire, kept to the middle two thirds
+            set vertical [expr {abs($ly - $dy)}]
+            set total [expr {abs($dx - $x) + $vertical + abs($lx - $x)}]
+            set y [expr {$dy < $y0 ? $dy + ($total / 2 - abs($dx - $x)) : $dy - ($total / 2 - abs($dx - $x))}]
+            set margin [expr {($y1 - $y0) / 6}]
+            set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
             # The repeater and its net
             incr count
             set inst [odb::dbInst_create $block $cell row_repeater_$count]
@@ -118,10 +140,27 @@ proc row_repeaters {master} {
             }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            dict lappend groups [list $y0 $y1 [lindex $best 2]] [list $y $inst]
             lappend work $out
             # The rest of the net may still cross the other row
             lappend work $net
             break
+        }
+    }
+
+    # Spread each pass's repeaters evenly over the middle two thirds of the
+    # row, in the order of the heights that halve their wires, so that their
+    # pins do not crowd a few rows of the gap
+    dict for {key members} $groups {
+        lassign $key y0 y1
+        set margin [expr {($y1 - $y0) / 6}]
+        set span [expr {$y1 - $y0 - 2 * $margin}]
+        set members [lsort -real -index 0 $members]
+        set n [llength $members]
+        foreach member $members slot [lsearch -all $members *] {
+            set inst [lindex $member 1]
+            set y [expr {round($y0 + $margin + $span * ($slot + 0.5) / $n)}]
+            $inst setLocation [lindex [$inst getLocation] 0] $y
         }
     }
     return $count
