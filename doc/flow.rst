@@ -368,21 +368,26 @@ antennas with a ratio margin of 30%, the SRAM inputs included. Detailed
 routing writes its markers to ``reports/drc_route.rpt`` and repairs
 antennas again only where the detailed wires break the rules.
 
-Before it routes, the stage puts a repeater (``row_repeater_N``, a
-``buf_8`` that the later repair may resize) on every signal wire that
-crosses a row of banks, from ``flow/row_repeaters.tcl``. The banks obstruct
-met1 to met4 over 97% or more of their area, so such a wire runs through a
-gap between banks or through the west corridor, mostly on met2, for at
-least the 416.5 um of the row's height. Repair cannot split it: its buffer
-falls on the straight line over the macro, and legalization moves it back
-to the row's edge. The step finds each signal net, off the clock network,
-whose driver lies on one side of a row and some of whose loads lie on the
-other, puts the repeater in the gap or corridor that the shortest way round
-takes, at the row's mid height, and moves the far loads onto its output.
-The new net is checked again, so a wire that crosses both rows gets a
-repeater in each. Run route-6 showed the need: 20 nets where one buffer
-drove 440 to 810 um through the gaps broke the 0.5 ns slew limit at ss
-(``runs/route_7.rst``).
+After the first repair on the global routes, the stage puts a repeater
+(``row_repeater_N``, a ``buf_8`` that the later repairs may resize) on each
+signal wire that crosses a row of banks and is slow, from
+``flow/row_repeaters.tcl``. The banks obstruct met1 to met4 over 97% or
+more of their area, so such a wire runs through a gap between banks or
+through the west corridor, mostly on met2, for at least the 416.5 um of the
+row's height. Repair cannot split it: its buffer falls on the straight line
+over the macro, and legalization moves it back to the row's edge. The step
+finds each signal net, off the clock network, whose driver lies on one side
+of a row and some of whose loads lie beyond the row's middle on the other,
+a pin on a bank's far face included, and whose worst slew at those loads is
+0.28 ns or more at ss on the routed estimates. It puts the repeater in the
+gap or corridor that the shortest way round takes, at the height that
+halves the wire within the middle two thirds of the row, and moves the far
+loads onto its output, inside an incremental global route. The new net is
+checked again without the slew floor, so a wire that crosses both rows gets
+a repeater in each. Run route-6 showed the need: 20 such nets broke the
+0.5 ns slew limit at ss after extraction, with estimates of 0.33 to 0.45 ns.
+A repeater on every crossing wire ahead of global route kept the router in
+overflow (runs grt-9 and grt-10, ``runs/route_7.rst``).
 
 The ECO stage reads ``6_2_route.odb``, extracts the routed wires at ss and
 ff with the kit's maximum and minimum RC rules, and repairs slew, setup and

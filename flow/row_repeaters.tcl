@@ -22,12 +22,18 @@
 # crosses both rows gets a repeater in each. Clock nets are left to the clock
 # tree stage. The repair after this step sizes the new buffers.
 
+# Name a pin as the timer does
+proc pin_name {iterm} {
+    return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc row_repeaters {master {slew_floor 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round(5.0 * $dbu)}]
     set core [$block getCoreArea]
     set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "row_repeaters: no master $master" }
     set cell_width [$cell getWidth]
 
     # Rows of banks and the passes beside and between them
@@ -68,6 +74,7 @@ proc row_repeaters {master {slew_floor 0}} {
     }
     set count 0
     set groups {}
+    set made {}
     while {[llength $work] > 0} {
         set net [lindex $work end]
         set work [lrange $work 0 end-1]
@@ -102,11 +109,10 @@ proc row_repeaters {master {slew_floor 0}} {
             }
             if {$on_clock($net)} break
             # Only nets that this step did not make are held to the floor
-            if {$slew_floor > 0 && ![string match row_repeater_* [$net getName]]} {
+            if {$slew_floor > 0 && ![dict exists $made $net]} {
                 set worst 0
                 foreach iterm $far {
-                    set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
                 }
                 if {$worst < $slew_floor} continue
             }
@@ -128,16 +134,20 @@ proc row_repeaters {master {slew_floor 0}} {
             set margin [expr {($y1 - $y0) / 6}]
             set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
             # The repeater and its net
+            # The resizer's own command makes them, so that the routed
+            # estimates follow the change (raw database edits here stopped
+            # the next timing repair with EST-0104).
             incr count
-            set inst [odb::dbInst_create $block $cell row_repeater_$count]
-            set out [odb::dbNet_create $block row_repeater_$count]
-            $out setSigType SIGNAL
-            [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $out
-            foreach iterm $far {
-                $iterm disconnect
-                $iterm connect $out
+            set loads [lmap iterm $far { get_pins [pin_name $iterm] }]
+            set options [list -load_pins $loads -buffer_cell $master -buffer_name row_repeater \
+                -net_name row_repeater -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+            if {[llength $loads] > 1} {
+                lappend options -net [get_nets -of_objects [get_pins [pin_name $driver]]]
             }
+            set buffer [insert_buffer {*}$options]
+            set inst [sta::sta_to_db_inst $buffer]
+            set out [[$inst findITerm X] getNet]
+            dict set made $out 1
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             dict lappend groups [list $y0 $y1 [lindex $best 2]] [list $y $inst]
