@@ -5,6 +5,25 @@ set input $::env(FLOW_BUILD)/6_2_route.odb
 puts "finish: reading $input"
 read_db $input
 
+# Keep net names apart from instance names
+# The netlist and the SPEF name nets and instances in one scope, and the
+# resizer's insert_buffer, which makes the row repeaters in global route,
+# gave each repeater and its output net the same name: in route-7 the
+# netlist did not compile and sign-off found 199 nets without parasitics.
+# Such a net takes the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+        error "finish: $name names an instance and a net, and ${name}_net is taken"
+    }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # Fill the rows
 # The kit's fill list holds no decap cells.
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

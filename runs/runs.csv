@@ -44,3 +44,4 @@ grt-8,2026-12-23,13319d1 (cts-27 in a clean-checkout build of e9c8402),global ro
 route-6,2026-12-23,6e2b25f (clock trees from a clean checkout of e9c8402; global route on from fb393ab; no stage input differs),GDS and whole sign-off,0.571,0,0.033,0,0,605837,SIGNOFF OPEN: electrical open (97 slew pins at ss on long diode-loaded data nets; clk_dac port net repaired by its repeater chain); clocks pass (tt clock pin slew 144.37 ps); insertion 3.345 ns and skew 0.524 ns at ss; IR 0.33%; power 134.2 mW; DRC LVS antennas pass
 grt-9,2026-12-23,ba5ee86 (route-6 clock trees in a clean checkout),global route (stopped),,,,,,,a buf_8 repeater in the gap or corridor at mid height on each of 294 signal wires that cross a bank row ahead of global route; the router was still in overflow after 49 extra iterations (route-6 needed 14) and then dropped the wide-wire rule of clock net clk_core_south_1_0_1_1_1; stopped; not kept
 grt-10,2026-12-23,probes on the route-6 clock tree database (not flow stages),global route (stopped),,,,,,,the grt-9 step with a pin on a bank's far face counted as a crossing and the repeaters spread over the middle two thirds of the row gave 664 repeaters and was still in overflow after 44 extra iterations at 8 threads (stopped); routed at 4 threads without extra iterations the overflow was 28640 without repeaters; 37642 with the 294 of grt-9; 38008 with the same 294 spread
+grt-11,2026-12-23,0e996ac (route-6 clock trees in a clean checkout),global route (failed),,,,0,,,row repeaters after the first repair on the global routes on the crossing wires with estimates of 0.28 ns or more: 248 repeaters made by raw database edits; the setup repair that follows stopped with EST-0104 (inconsistent parasitics state); the step now uses the resizer's insert_buffer
