@@ -397,9 +397,15 @@ moved or resized, and routes them again, with antenna repair. It writes
 ``7_eco.odb`` and its figures before and after to ``reports/``. The stage
 is not yet part of the chain to GDS, because it has not ended with a clean
 database on the full design (``runs/eco_1.rst``), so ``make eco`` runs it
-on its own and the finish stage reads ``6_2_route.odb``.
+on its own and the finish stage reads ``6_2_route.odb``. Run eco-4 ended
+cleanly on route-7's routed database in 42 minutes, but read the SPEF of a
+database whose repeater nets shared their instances' names
+(``runs/route_7.rst``).
 
-The finish stage reads ``6_2_route.odb``, fills the rows, writes ``final.odb``,
+The finish stage reads ``6_2_route.odb``, first gives every net that
+shares its name with an instance the suffix ``_net`` (the resizer's
+``insert_buffer`` names a row repeater and its output net alike, which
+neither the netlist nor the SPEF can hold), fills the rows, writes ``final.odb``,
 ``final.def`` and ``final.v``, streams ``final.gds`` with KLayout and checks that the GDS holds
 every instance of the database, the nine SRAMs included, and no empty cell.
 It extracts each corner with the kit's maximum, nominal and minimum RC

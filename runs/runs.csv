@@ -45,3 +45,5 @@ route-6,2026-12-23,6e2b25f (clock trees from a clean checkout of e9c8402; global
 grt-9,2026-12-23,ba5ee86 (route-6 clock trees in a clean checkout),global route (stopped),,,,,,,a buf_8 repeater in the gap or corridor at mid height on each of 294 signal wires that cross a bank row ahead of global route; the router was still in overflow after 49 extra iterations (route-6 needed 14) and then dropped the wide-wire rule of clock net clk_core_south_1_0_1_1_1; stopped; not kept
 grt-10,2026-12-23,probes on the route-6 clock tree database (not flow stages),global route (stopped),,,,,,,the grt-9 step with a pin on a bank's far face counted as a crossing and the repeaters spread over the middle two thirds of the row gave 664 repeaters and was still in overflow after 44 extra iterations at 8 threads (stopped); routed at 4 threads without extra iterations the overflow was 28640 without repeaters; 37642 with the 294 of grt-9; 38008 with the same 294 spread
 grt-11,2026-12-23,0e996ac (route-6 clock trees in a clean checkout),global route (failed),,,,0,,,row repeaters after the first repair on the global routes on the crossing wires with estimates of 0.28 ns or more: 248 repeaters made by raw database edits; the setup repair that follows stopped with EST-0104 (inconsistent parasitics state); the step now uses the resizer's insert_buffer
+eco-4,2026-12-23,a9c5bd0 on the route-7 6_2_route.odb at 6 threads,ECO to its end (not in the chain),0.568,0,0.050,,0,,42 minutes; its own count of slew pins at ss 15 to 3 with 43 buffers and 116 resized cells; 2269 nets rerouted to 0 markers; antenna rounds on 40 then 1 nets; the SPEF read missed the nets that share a name with their row repeater (STA-1652) so the counts leave those nets out
+route-7,2026-12-23,5402e0c (clock trees of route-6; global and detailed route from a9c5bd0; finish on the same routed database after the rename),GDS and whole sign-off,0.570,0,0.033,0,0,608182,SIGNOFF OPEN: electrical open (15 slew pins at ss on five nets the row repeaters leave; worst 0.547 ns); 251 row repeaters; 1712 diodes at global route; the first sign-off of the build failed on repeater nets named like their instances (netlist and SPEF); clocks pass (tt clock pin slew 143.88 ps); insertion 3.341 ns and skew 0.509 ns at ss; IR 0.33%; power 134.4 mW; DRC LVS antennas pass

@@ -13,7 +13,7 @@ asynchronous clocks (core 78.75 MHz, storage 75 MHz, DAC 61.44 MHz, register
 port 25 MHz) and nine SRAM macros. The instrument carries two engines, one
 per channel.
 
-![Routed design of run route-6: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
+![Routed design of run route-7: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
 
 The interface specification (doc/interface.rst) gives everything seen at the
 ports and registers, the specification (doc/specification.rst) the plan,
@@ -23,16 +23,18 @@ written skew schedule.
 
 ## Status
 
-**Nothing is signed off yet.** The latest build is run route-6
-(runs/route_6.rst): `make signoff` at 8 threads on commit `6e2b25f`, its
-clock tree stage and all before it made in a clean checkout of commit
-`e9c8402` with an empty build folder, and global route onwards in a clean
-checkout of commit `fb393ab` with that build folder copied in; no stage's
-inputs differ between the three commits up to the clock trees, and none from
-global route on between the last two. It ended SIGNOFF OPEN: 27 checks
-passed, among them clocks, which route-5 failed, and electrical stayed open
-under its pending row (97 pins over the slew limit at ss). Every figure
-below is from route-6 unless the table says otherwise.
+**Nothing is signed off yet.** The latest build is run route-7
+(runs/route_7.rst): `make signoff` at 8 threads. Its clock tree stage and
+all before it are those of route-6, made in a clean checkout of commit
+`e9c8402` with an empty build folder; global route and detailed route ran
+in a clean checkout of commit `a9c5bd0` with that build folder copied in
+(no stage's inputs up to the clock trees differ), and the finish stage, the
+views, the whole sign-off and the project's own checks ran again in the
+same checkout moved to commit `5402e0c`, which changes only the finish
+stage and the pending list. It ended SIGNOFF OPEN: 27 checks passed and
+electrical stayed open under its pending row, with 15 pins over the slew
+limit at ss (97 in route-6). Every figure below is from route-7 unless the
+table says otherwise.
 
 **Release 1.0 is commit `7d04c08` (tag `v1.0`), run route-5
 (runs/route_5.rst).** It is not signed off: `make signoff` in a clean
@@ -40,7 +42,9 @@ checkout of that commit ended SIGNOFF FAIL on the clock pin slew at tt
 (150.58 ps on two pins) and with slew at ss open (91 pins). Since then the
 clock tree stage drives the clk_stor, clk_dac and clk_reg roots through
 repeater chains from their pins and gives spread clusters of a cloned clock
-gate a leaf buffer; global route is as in the release.
+gate a leaf buffer, global route puts repeaters on the slow wires that
+cross a bank row, and the finish stage keeps net names apart from instance
+names.
 
 The RTL is frozen at commit `ff2c941` with `LANES` = 1. The outline was
 derived again with it at 48% utilization and 1.5:1: a core of 3,032.78 x
@@ -51,18 +55,18 @@ report, a review finding or a failing test.
 
 | item | state |
 |---|---|
-| clock pin slew at tt | closed in route-6: 144.37 ps, at most 150. In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
-| slew at ss | open (signoff/pending, `mudgee_rob:electrical`): 97 pins over 0.5 ns in route-6, worst 0.595 ns at a bank `din0` input. They lie on 20 data nets, nearly all one repair buffer driving 437 to 770 um, most with a row of antenna diodes at the far end, which the repairs after global route read at 0.33 to 0.45 ns. Wider repair margins there were tried and not kept (runs grt-6 to grt-8, runs/route_6.rst). The `clk_dac` port net (0.633 ns in route-5) now passes through a repeater chain from the pin |
-| ECO stage | not in the chain to GDS. Run eco-3 took route-3 through repair, an incremental route and two antenna rounds to 0 markers in 70 minutes and repaired hold, but its own comparison refused the result because the antenna rounds raised the slew pins from 175 to 210 (runs/eco_2.rst) |
+| clock pin slew at tt | closed in route-6 (144.37 ps, at most 150) and held in route-7 (143.88 ps). In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
+| slew at ss | open (signoff/pending, `mudgee_rob:electrical`): 15 pins over 0.5 ns in route-7, worst 0.547 ns at the enable inputs of bank write clock gates (97 pins, worst 0.595 ns, in route-6). The 20 nets of route-6 all crossed a bank row through a gap or the corridor from one buffer; global route now puts a repeater in the gap on each such wire whose routed estimate reaches 0.28 ns (251 in route-7). A script outside the repository reads the rest as five nets: a `buf_16` net to seven clock gate enables across the south row, two `buf_4` nets of 330 to 500 um, a `clkbuf_8` net round the descriptor macro and a net from a gap to a bank's far face, at 0.50 to 0.54 ns, whose estimates the repairs left at 0.34 to 0.45 ns |
+| ECO stage | not in the chain to GDS. Run eco-4 took route-7's routed database through repair on the extracted wires, an incremental route and two antenna rounds to 0 markers in 42 minutes, and its own count of slew pins at ss fell from 15 to 3 with setup and hold kept; its SPEF read missed the nets named like their repeaters (fixed since in the finish stage only), so it is to be run again before the stage joins the chain (runs/route_7.rst) |
 | data-flow placement in the south region | open: unit fences (run place-7) put the reader and fill together but cost 6.6 ns before repair on the one-lane netlist (place-8), so the flow places without them |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
 | surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
 
 ## Targets against results
 
-Bench figures come from signoff's function checks in run route-6, and
+Bench figures come from signoff's function checks in run route-7, and
 match those of the whole CI command, which passed in a clean clone of
-commit `fb393ab`. Layout figures come from run route-6: the whole sign-off
+commit `5402e0c`. Layout figures come from run route-7: the whole sign-off
 run in `build/signoff/full`, recorded in runs/signoff.csv, and the
 project's own checks on the same `final.odb` with its extracted SPEF. Every
 figure on a path through the SRAMs rests on their typical-only timing view
@@ -70,37 +74,37 @@ and is an estimate.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-6 |
-| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-6 |
-| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-6 |
+| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-7 |
+| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-7 |
+| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-7 |
 | two-lane build (`make bench-lanes2`) | every run passes | 12 of 12 | CI |
 | line and branch coverage | at least 90% | 99.57% and 99.29% | CI |
-| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | CI, route-6 |
+| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | CI, route-7 |
 | descriptor queue proofs (`make formal-descriptor`) | every task as expected | pass | CI |
-| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-6 |
-| utilization before the tree and repair | 48% within one point | 47.8% | route-6 |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.571, +4.146, +4.686 ns | route-6 |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.262, +0.089, +0.033 ns | route-6 |
-| setup and hold slack, shift, worst | 0 or more | +20.329, +0.033 ns | route-6 |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.345, 1.329 ns | route-6, scripts/check_skew.tcl |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.524, 0.221 ns | route-6 |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.876 and 0.121 ns | route-6 |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.228, +0.119 ns | route-6 |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.024, -0.001 ns | route-6 |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.165, +0.054 ns worst | route-6 |
-| clock pin slew at tt | at most 150 ps | 144.37 ps | route-6 |
-| port skew | at most 0.5 ns | 0.179 ns | route-6 |
-| hold buffers | at most 8% of cell area | 0.13% (88 cells) | route-6, scripts/check_hold_area.tcl |
-| slew at ss | at most 0.5 ns | **97 pins over**, worst 0.595 ns | route-6 |
-| capacitance and fanout | within the limits | pass | route-6 |
-| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-6 |
-| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-6 |
-| equivalence, gate-level runs, crossings | pass | pass | route-6 |
-| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% and 0.33% | route-6 |
-| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.2 mW | route-6 |
-| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-6, scripts/scan_shift.sh |
-| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-6, scripts/reset_xcheck.sh |
-| floorplan and scan rules | every rule | pass | route-6, scripts/check_floorplan.tcl |
+| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-7 (synthesis of route-6) |
+| utilization before the tree and repair | 48% within one point | 47.8% | route-6 (placement kept in route-7) |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.570, +4.157, +4.693 ns | route-7 |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.264, +0.090, +0.033 ns | route-7 |
+| setup and hold slack, shift, worst | 0 or more | +20.323, +0.033 ns | route-7 |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.341, 1.325 ns | route-7, scripts/check_skew.tcl |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.509, 0.206 ns | route-7 |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.876 and 0.126 ns | route-7 |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.229, +0.120 ns | route-7 |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.028, -0.003 ns | route-7 |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.164, +0.052 ns worst | route-7 |
+| clock pin slew at tt | at most 150 ps | 143.88 ps | route-7 |
+| port skew | at most 0.5 ns | 0.141 ns (func, clk_core at ss) | route-7 |
+| hold buffers | at most 8% of cell area | 0.13% (88 cells) | route-7, scripts/check_hold_area.tcl |
+| slew at ss | at most 0.5 ns | **15 pins over**, worst 0.547 ns | route-7 |
+| capacitance and fanout | within the limits | pass | route-7 |
+| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-7 |
+| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-7 |
+| equivalence, gate-level runs, crossings | pass | pass | route-7 |
+| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% and 0.33% | route-7 |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.4 mW | route-7 |
+| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-7, scripts/scan_shift.sh |
+| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-7, scripts/reset_xcheck.sh |
+| floorplan and scan rules | every rule | pass | route-7, scripts/check_floorplan.tcl |
 
 ## Using the repository
 
