@@ -35,8 +35,8 @@ it needs.
      - Runs global and detailed routing with antenna repair.
    * - ``make eco``
      - Repairs setup, hold and slew on the extracted wires of the routed
-       design and routes the changed nets again. The stage stands apart
-       from the chain to GDS.
+       design and routes the changed nets again. The finish stage reads
+       its database.
    * - ``make finish``
      - Fills the rows of the routed design and writes ``final.odb``,
        ``final.def``, ``final.v``, ``final.gds`` and the SPEF of each
@@ -364,12 +364,17 @@ flat 20% of the placement estimate. With the flat value met1 carried 30% of
 its tracks and met4 only 3%, and the split moves a fifth of the met1 demand
 to met3 for 0.7% more wire. The router stops the stage on any overflow that
 is left. Slew and capacitance are then repaired on the routed estimates, and
-antennas with a ratio margin of 30%, the SRAM inputs included. Detailed
+antennas with a ratio margin of 30%, the SRAM inputs included. Slew and
+capacitance are repaired once more after the diodes, with the same 20%
+margin as the first repair: at 10% the reader's ``buf_4`` nets of route-7
+were left at 0.40 and 0.45 ns on the estimates and extracted at 0.50 to
+0.54 ns. Detailed
 routing writes its markers to ``reports/drc_route.rpt`` and repairs
 antennas again only where the detailed wires break the rules.
 
 After the first repair on the global routes, the stage puts a repeater
-(``row_repeater_N``, a ``buf_8`` that the later repairs may resize) on each
+(``row_repeater_N`` driving ``row_repeater_net_N``, a ``buf_8`` that the
+later repairs may resize) on each
 signal wire that crosses a row of banks and is slow, from
 ``flow/row_repeaters.tcl``. The banks obstruct met1 to met4 over 97% or
 more of their area, so such a wire runs through a gap between banks or
@@ -379,7 +384,11 @@ over the macro, and legalization moves it back to the row's edge. The step
 finds each signal net, off the clock network, whose driver lies on one side
 of a row and some of whose loads lie beyond the row's middle on the other,
 a pin on a bank's far face included, and whose worst slew at those loads is
-0.28 ns or more at ss on the routed estimates. It puts the repeater in the
+0.28 ns or more at ss on the routed estimates. A driver that stands in a gap
+or in the corridor beside the row takes the side of the row's middle that it
+stands on: in route-7 a ``buf_16`` at the south row's edge drove seven clock
+gate enables, three of them in the read channel, and a buffer in a gap drove
+a bank's far face, both over the limit and both left without a repeater. It puts the repeater in the
 gap or corridor that the shortest way round takes, at the height that
 halves the wire within the middle two thirds of the row, and moves the far
 loads onto its output, inside an incremental global route. The new net is
@@ -391,21 +400,25 @@ overflow (runs grt-9 and grt-10, ``runs/route_7.rst``).
 
 The ECO stage reads ``6_2_route.odb``, extracts the routed wires at ss and
 ff with the kit's maximum and minimum RC rules, and repairs slew, setup and
-hold on them. It then legalizes the new and resized cells with every
+hold on them, with a slew margin of 25%: a changed net is timed on its
+Steiner estimate until it is routed and extracted again, and extraction read
+routed wires up to 1.3 times their estimates. It then legalizes the new and resized cells with every
 unchanged cell locked, drops the wires of each net whose pins were added,
 moved or resized, and routes them again, with antenna repair. It writes
-``7_eco.odb`` and its figures before and after to ``reports/``. The stage
-is not yet part of the chain to GDS, because it has not ended with a clean
-database on the full design (``runs/eco_1.rst``), so ``make eco`` runs it
-on its own and the finish stage reads ``6_2_route.odb``. Run eco-4 ended
-cleanly on route-7's routed database in 42 minutes, but read the SPEF of a
-database whose repeater nets shared their instances' names
-(``runs/route_7.rst``).
+``7_eco.odb`` and its figures before and after to ``reports/``
+(``figures_eco.txt``). The stage fails, and finish does not run, if the
+routed result keeps a marker, an antenna net, an unrouted net or an illegal
+cell, or if any of its figures ends negative and worse than before; the
+database is then kept as ``7_eco_failed.odb``. It joined the chain to GDS
+after run eco-4 ended cleanly on route-7's routed database in 42 minutes
+(``runs/route_7.rst``); the earlier rounds that failed are in
+``runs/eco_1.rst``.
 
-The finish stage reads ``6_2_route.odb``, first gives every net that
+The finish stage reads ``7_eco.odb``, first gives every net that
 shares its name with an instance the suffix ``_net`` (the resizer's
-``insert_buffer`` names a row repeater and its output net alike, which
-neither the netlist nor the SPEF can hold), fills the rows, writes ``final.odb``,
+``insert_buffer`` named a row repeater and its output net alike until the
+step gave the nets a name of their own, and neither the netlist nor the SPEF
+can hold that), fills the rows, writes ``final.odb``,
 ``final.def`` and ``final.v``, streams ``final.gds`` with KLayout and checks that the GDS holds
 every instance of the database, the nine SRAMs included, and no empty cell.
 It extracts each corner with the kit's maximum, nominal and minimum RC

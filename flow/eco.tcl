@@ -147,7 +147,12 @@ read_corners
 est::set_parasitics_src placement
 
 # Repair slew, setup and hold on the extracted wires
-repair_electrical -slew_margin 20 -cap_margin 20
+# A net that repair changes is timed on its Steiner estimate until it is
+# routed and extracted again, and extraction read routed wires 1.1 to 1.3
+# times their estimates in route-7. The slew margin of 25% keeps a net
+# repaired to 0.375 ns within the 0.5 ns limit at a ratio of 1.33; at 20%
+# run eco-4 left 3 pins over the limit on its own count.
+repair_electrical -slew_margin 25 -cap_margin 20
 step_done "repair_design"
 repair_timing -setup -skip_last_gasp
 step_done "repair_timing -setup"

@@ -1,16 +1,16 @@
 # Mudgee-ROB fill and finish
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-set input $::env(FLOW_BUILD)/6_2_route.odb
+set input $::env(FLOW_BUILD)/7_eco.odb
 puts "finish: reading $input"
 read_db $input
 
 # Keep net names apart from instance names
 # The netlist and the SPEF name nets and instances in one scope, and the
 # resizer's insert_buffer, which makes the row repeaters in global route,
-# gave each repeater and its output net the same name: in route-7 the
-# netlist did not compile and sign-off found 199 nets without parasitics.
-# Such a net takes the suffix _net.
+# gave each repeater and its output net the same name until the step named
+# its nets apart: in route-7 the netlist did not compile and sign-off found
+# 199 nets without parasitics. Any such net still takes the suffix _net.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -184,8 +184,8 @@ $(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/6_1_grt.odb $(PROJECT_ROOT)/
 route: $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/reports/congestion.png
 
 # ECO on the routed database
-# The stage is kept apart from the chain to GDS until it ends with a saved
-# database: it reroutes every signal net and has not yet done so cleanly.
+# The stage repairs on the extracted wires and routes the changed nets
+# again; finish reads its database.
 $(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
 	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/route)
 
@@ -195,8 +195,8 @@ $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco
 # Fill, netlist, parasitics and GDS
 eco: $(FLOW_BUILD)/7_eco.odb
 
-$(STAMPS)/finish: $(FLOW_BUILD)/6_2_route.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/route)
+$(STAMPS)/finish: $(FLOW_BUILD)/7_eco.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/eco)
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log $(PROJECT_ROOT)/flow/finish.tcl

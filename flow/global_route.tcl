@@ -86,8 +86,13 @@ set diodes [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diod
 puts "global_route: $diodes antenna diodes"
 
 # Repair the slew that the diodes add
+# The margin is that of the first repair, so that a net the diodes push past
+# it is repaired to the same target. At 10 the reader's buf_4 nets of route-7
+# were left at 0.40 and 0.45 ns on these estimates and extracted at 0.50 to
+# 0.54 ns, since extraction reads such wires 1.1 to 1.3 times their
+# estimates.
 estimate_parasitics -global_routing
-repair_electrical -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt

@@ -14,7 +14,9 @@
 # The step runs on the global routes, after the first repair. For each
 # signal net whose driver lies on one side of a bank row and some of whose
 # loads lie beyond the row's middle on the other (a pin on a bank's far face
-# counts), with a worst slew at those loads of at least slew_floor on the
+# counts; a driver in a gap or the corridor takes the side of the middle it
+# stands on, as did a buf_16 to seven clock gate enables and a buffer that
+# fed a bank's far face from a gap, both over the limit in route-7), with a worst slew at those loads of at least slew_floor on the
 # routed estimates, it puts a buffer in the gap or corridor that the
 # shortest way round takes, at the height that halves the wire within the
 # middle two thirds of the row, and moves the far loads onto the buffer's
@@ -88,7 +90,13 @@ proc row_repeaters {master {slew_floor 0}} {
         dict for {span passes} $row_passes {
             lassign $span y0 y1
             set middle [expr {($y0 + $y1) / 2}]
-            if {$dy >= $y0 && $dy <= $y1} continue
+            # A driver that stands in a gap or the corridor beside this row
+            # takes the side of the row's middle that it stands on. A
+            # repeater that this step put beside the row already splits the
+            # wire there, so its net is not taken across the same row again.
+            set inside [expr {$dy >= $y0 && $dy <= $y1}]
+            if {$inside && [dict exists $made $net]} continue
+            set below [expr {$inside ? $dy < $middle : $dy < $y0}]
             set far {}
             set sum 0
             set sum_y 0
@@ -96,7 +104,7 @@ proc row_repeaters {master {slew_floor 0}} {
                 if {$iterm eq $driver || ![$iterm isInputSignal]} continue
                 lassign [$iterm getAvgXY] ok lx ly
                 if {!$ok} { error "row_repeaters: no place for [[$iterm getInst] getName]" }
-                if {($dy < $y0 && $ly > $middle) || ($dy > $y1 && $ly < $middle)} {
+                if {($below && $ly > $middle) || (!$below && $ly < $middle)} {
                     lappend far $iterm
                     incr sum $lx
                     incr sum_y $ly
@@ -130,17 +138,19 @@ proc row_repeaters {master {slew_floor 0}} {
             # The height that halves the wire, kept to the middle two thirds
             set vertical [expr {abs($ly - $dy)}]
             set total [expr {abs($dx - $x) + $vertical + abs($lx - $x)}]
-            set y [expr {$dy < $y0 ? $dy + ($total / 2 - abs($dx - $x)) : $dy - ($total / 2 - abs($dx - $x))}]
+            set y [expr {$below ? $dy + ($total / 2 - abs($dx - $x)) : $dy - ($total / 2 - abs($dx - $x))}]
             set margin [expr {($y1 - $y0) / 6}]
             set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
             # The repeater and its net
             # The resizer's own command makes them, so that the routed
             # estimates follow the change (raw database edits here stopped
-            # the next timing repair with EST-0104).
+            # the next timing repair with EST-0104). The command appends one
+            # number to both names, so the net gets a name of its own: a
+            # net named like its repeater broke the route-7 netlist and SPEF.
             incr count
             set loads [lmap iterm $far { get_pins [pin_name $iterm] }]
             set options [list -load_pins $loads -buffer_cell $master -buffer_name row_repeater \
-                -net_name row_repeater -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+                -net_name row_repeater_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
             if {[llength $loads] > 1} {
                 lappend options -net [get_nets -of_objects [get_pins [pin_name $driver]]]
             }
