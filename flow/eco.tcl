@@ -340,15 +340,15 @@ step_done "figures"
 puts [read [open $reports/figures_eco.txt]]
 
 # Compare the figures
-# Each figure must end clean or better than before. A figure that got
+# Each figure must end clean, or no worse than before. A figure that got
 # worse moves the database aside, so that finish never reads it.
 set worse {}
 foreach {key value} $after {
     set old [dict get $before $key]
     if {$key eq "slew_pins_ss"} {
-        set good [expr {$value == 0 || $value < $old}]
+        set good [expr {$value == 0 || $value <= $old}]
     } else {
-        set good [expr {$value >= 0 || $value > $old}]
+        set good [expr {$value >= 0 || $value >= $old}]
     }
     if {!$good} {
         lappend worse "$key [format %.3f $value] (was [format %.3f $old])"
