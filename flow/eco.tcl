@@ -146,19 +146,6 @@ estimate_parasitics -placement
 read_corners
 est::set_parasitics_src placement
 
-# Repair slew, setup and hold on the extracted wires
-# A net that repair changes is timed on its Steiner estimate until it is
-# routed and extracted again, and extraction read routed wires 1.1 to 1.3
-# times their estimates in route-7. The slew margin of 25% keeps a net
-# repaired to 0.375 ns within the 0.5 ns limit at a ratio of 1.33; at 20%
-# run eco-4 left 3 pins over the limit on its own count.
-repair_electrical -slew_margin 25 -cap_margin 20
-step_done "repair_design"
-repair_timing -setup -skip_last_gasp
-step_done "repair_timing -setup"
-repair_timing -hold -hold_margin 0.05
-step_done "repair_timing -hold"
-
 # Legalize what changed since a record
 # Unchanged cells are locked, so that only new and resized cells move. The
 # tie cell keeps a free site on each side, since conb_1 next to some cells
@@ -179,6 +166,29 @@ proc legalize_changes {placed} {
         $inst setPlacementStatus PLACED
     }
 }
+# Repeat the slow wires that run round a macro
+# The placer's legalization runs once first: insert_buffer stopped with a
+# floating-point fault in the detailed placer's macro test when no
+# detailed_placement had run in the session. Every cell is locked then, so
+# nothing moves.
+source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
+legalize_changes $placed
+set repeaters [macro_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
+puts "eco: $repeaters macro repeaters"
+step_done "macro repeaters"
+
+# Repair slew, setup and hold on the extracted wires
+# Only pins over the limit on the extracted wires are repaired. With a
+# slew margin of 25% in run eco-5, repair changed 1,685 nets, mostly by
+# sizing loads up, and the rerouted wires into those larger inputs ended
+# with 12 pins over the limit where the routed design had one.
+repair_electrical -slew_margin 0 -cap_margin 0
+step_done "repair_design"
+repair_timing -setup -skip_last_gasp
+step_done "repair_timing -setup"
+repair_timing -hold -hold_margin 0.05
+step_done "repair_timing -hold"
+
 legalize_changes $placed
 global_connect
 step_done "legalize"

@@ -1,0 +1,105 @@
+# Mudgee-ROB repeaters beside a macro, for the ECO on the routed design
+#
+# A routed wire whose driver and load lie on opposite sides of a macro runs
+# round it, since the macros obstruct met1 to met4, and repair on the
+# routed database puts its buffer on the straight line over the macro,
+# where legalization moves it back to the macro's edge. In route-8 the one
+# pin over the slew limit at ss was such a load: clkbuf_8 wire42155 north
+# of the descriptor macro drove buf_4 place29344 south of it, 413 um lower
+# and inside its x span, through 159 fF of wire round the macro (0.51 ns).
+#
+# For each load pin that the extracted timing holds over the slew limit,
+# the step looks for a macro that its driver and it straddle, with the
+# other coordinate of both inside the macro's span. It puts a repeater
+# beside the macro on the side that the shorter way round takes, at the
+# point that halves that way, and moves the slow loads of the net that
+# straddle the same macro onto it. The repair that follows sizes it.
+
+proc macro_repeaters {master report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round(2.0 * $dbu)}]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "macro_repeaters: no master $master" }
+    set width [$cell getWidth]
+    set height [$cell getHeight]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    if {[llength $macros] == 0} { error "macro_repeaters: no macro in the design" }
+    # Load pins over the limit, as the report names them
+    set text [read [open $report]]
+    set slow [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} $text]]
+    # Group the slow loads by net and by the way round a macro
+    set groups {}
+    foreach name $slow {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} { error "macro_repeaters: no database pin for $name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        if {[llength [get_pins -quiet -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "is_clock==1"]] > 0} continue
+        lassign [$driver getAvgXY] ok dx dy
+        lassign [$iterm getAvgXY] ok lx ly
+        foreach box $macros {
+            set x0 [expr {[$box xMin] - $halo}]
+            set x1 [expr {[$box xMax] + $halo}]
+            set y0 [expr {[$box yMin] - $halo}]
+            set y1 [expr {[$box yMax] + $halo}]
+            set across_y [expr {min($dy, $ly) < $y0 && max($dy, $ly) > $y1
+                && $dx > $x0 && $dx < $x1 && $lx > $x0 && $lx < $x1}]
+            set across_x [expr {min($dx, $lx) < $x0 && max($dx, $lx) > $x1
+                && $dy > $y0 && $dy < $y1 && $ly > $y0 && $ly < $y1}]
+            if {!$across_y && !$across_x} continue
+            if {$across_y} {
+                # Round the west or the east side, whichever is shorter
+                set west [expr {($dx - $x0) + ($lx - $x0)}]
+                set east [expr {($x1 - $dx) + ($x1 - $lx)}]
+                set x [expr {$west <= $east ? $x0 - $width : $x1}]
+                set side [expr {abs($dx - $x)}]
+                set total [expr {$side + abs($dy - $ly) + abs($lx - $x)}]
+                set run [expr {max(0, min(abs($dy - $ly), $total / 2 - $side))}]
+                set y [expr {$dy > $ly ? $dy - $run : $dy + $run}]
+                set key [list [$net getName] $x [expr {$west <= $east}] $box]
+            } else {
+                set south [expr {($dy - $y0) + ($ly - $y0)}]
+                set north [expr {($y1 - $dy) + ($y1 - $ly)}]
+                set y [expr {$south <= $north ? $y0 - $height : $y1}]
+                set side [expr {abs($dy - $y)}]
+                set total [expr {$side + abs($dx - $lx) + abs($ly - $y)}]
+                set run [expr {max(0, min(abs($dx - $lx), $total / 2 - $side))}]
+                set x [expr {$dx > $lx ? $dx - $run : $dx + $run}]
+                set key [list [$net getName] $y [expr {$south <= $north}] $box]
+            }
+            dict lappend groups $key [list $pin $x $y $driver]
+            break
+        }
+    }
+    # One repeater for each net and way round
+    set count 0
+    dict for {key members} $groups {
+        set loads [lmap member $members { lindex $member 0 }]
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / double([llength $members]))}]
+        set driver [lindex $members 0 3]
+        set options [list -load_pins $loads -buffer_cell $master -buffer_name eco_repeater \
+            -net_name eco_repeater_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        if {[llength $loads] > 1} {
+            lappend options -net [get_nets -of_objects [get_pins [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
+        }
+        set buffer [insert_buffer {*}$options]
+        set inst [sta::sta_to_db_inst $buffer]
+        puts "macro_repeaters: [$inst getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) for [llength $loads] loads of [lindex $key 0]"
+        incr count
+    }
+    return $count
+}
