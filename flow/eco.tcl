@@ -26,40 +26,38 @@ proc step_done {name} {
 # as in the finish stage and in sign-off. Extraction rewrites the wires in
 # memory, and the detailed router then reads some back as diagonal segments
 # (DRT-1010, seen on a small routed block), so ahead of any routing it runs
-# in a session of its own, started by this script with ECO_EXTRACT set. A
-# SPEF older than the routed database is extracted again.
+# in a session of its own, started by this script with ECO_EXTRACT set, on
+# every run: a SPEF kept from an earlier run was once read as the routed
+# database's by its date, though an ECO had written it. The routed
+# database's SPEF and the ECO's own keep names apart.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set spef_folder $::env(FLOW_BUILD)/eco
 file mkdir $spef_folder
 define_process_corner -ext_model_index 0 X
-proc extract_corners {} {
+proc extract_corners {prefix} {
     global rules spef_folder slow fast
     foreach {corner rc} [list $slow max $fast min] {
         extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
-        write_spef $spef_folder/$corner.spef
+        write_spef $spef_folder/${prefix}_$corner.spef
     }
 }
 if {[info exists ::env(ECO_EXTRACT)]} {
-    extract_corners
+    extract_corners routed
     exit
 }
-proc read_corners {} {
+proc read_corners {prefix} {
     global spef_folder slow fast
     foreach corner [list $slow $fast] {
-        read_spef -corner $corner $spef_folder/$corner.spef
+        read_spef -corner $corner $spef_folder/${prefix}_$corner.spef
     }
 }
-set routed_time [file mtime $::env(FLOW_BUILD)/6_2_route.odb]
 foreach corner [list $slow $fast] {
-    set spef $spef_folder/$corner.spef
-    if {![file exists $spef] || [file mtime $spef] < $routed_time} {
-        puts "eco: extracting in a separate session"
-        exec env ECO_EXTRACT=1 openroad -threads [ord::thread_count] -no_init -exit [info script] \
-            > $::env(FLOW_BUILD)/7_eco_extract.log 2>@1
-        break
-    }
+    file delete $spef_folder/routed_$corner.spef $spef_folder/after_$corner.spef
 }
-read_corners
+puts "eco: extracting in a separate session"
+exec env ECO_EXTRACT=1 openroad -threads [ord::thread_count] -no_init -exit [info script] \
+    > $::env(FLOW_BUILD)/7_eco_extract.log 2>@1
+read_corners routed
 step_done "parasitics"
 
 # Remove fillers
@@ -143,7 +141,7 @@ step_done "record"
 # parasitics as extracted, so the source is set back to placement, and the
 # nets that repair changes are estimated from their Steiner trees.
 estimate_parasitics -placement
-read_corners
+read_corners routed
 est::set_parasitics_src placement
 
 # Legalize what changed since a record
@@ -326,8 +324,8 @@ step_done "checks"
 
 # Report the figures after the ECO
 # The database is saved, so extraction can run in this session.
-extract_corners
-read_corners
+extract_corners after
+read_corners after
 set after [report_figures after]
 set figures [open $reports/figures_eco.txt w]
 foreach {key value} $before {
