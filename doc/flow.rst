@@ -398,21 +398,28 @@ a repeater in each. Run route-6 showed the need: 20 such nets broke the
 A repeater on every crossing wire ahead of global route kept the router in
 overflow (runs grt-9 and grt-10, ``runs/route_7.rst``).
 
-The ECO stage reads ``6_2_route.odb``, extracts the routed wires at ss and
-ff with the kit's maximum and minimum RC rules, and repairs slew, setup and
-hold on them, with a slew margin of 25%: a changed net is timed on its
-Steiner estimate until it is routed and extracted again, and extraction read
-routed wires up to 1.3 times their estimates. It then legalizes the new and resized cells with every
-unchanged cell locked, drops the wires of each net whose pins were added,
-moved or resized, and routes them again, with antenna repair. It writes
-``7_eco.odb`` and its figures before and after to ``reports/``
-(``figures_eco.txt``). The stage fails, and finish does not run, if the
-routed result keeps a marker, an antenna net, an unrouted net or an illegal
-cell, or if any of its figures ends negative and worse than before; the
-database is then kept as ``7_eco_failed.odb``. It joined the chain to GDS
-after run eco-4 ended cleanly on route-7's routed database in 42 minutes
-(``runs/route_7.rst``); the earlier rounds that failed are in
-``runs/eco_1.rst``.
+The ECO stage reads ``6_2_route.odb`` and extracts its wires at ss and ff
+with the kit's maximum and minimum RC rules, in a session of its own and on
+every run (a SPEF kept from an earlier ECO was once read as the routed
+design's by its date). It then mends only what the extracted wires break.
+For each load over the slew limit whose driver lies on the other side of a
+macro, within the macro's span, it puts a ``buf_8`` (``eco_repeater_N``)
+beside the macro on the shorter way round, at the point that halves it
+(``flow/macro_repeaters.tcl``): repair would put its buffer on the straight
+line over the macro. Slew and capacitance are then repaired with no margin,
+setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
+new and resized cells with every unchanged cell locked, drops the wires of
+each net whose pins were added, moved or resized and of each net whose
+stored wire has an extended point (the detailed router misreads those), and
+routes them again, with up to three antenna rounds. It writes
+``7_eco.odb`` and its figures before and after to
+``reports/figures_eco.txt``. The stage fails, and finish does not run, if
+the result keeps a marker, an antenna net, an unrouted net or an illegal
+cell, or if a figure ends unclean and worse than before; the database is
+then kept as ``7_eco_failed.odb``. With a slew margin of 25% (run eco-5),
+repair sized up the loads of 1,685 nets and the rerouted wires into them
+ended with 12 pins over the limit where the routed design had one; the
+earlier rounds that failed are in ``runs/eco_1.rst``.
 
 The finish stage reads ``7_eco.odb``, first gives every net that
 shares its name with an instance the suffix ``_net`` (the resizer's

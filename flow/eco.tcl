@@ -288,19 +288,44 @@ puts "eco: $markers DRC markers"
 # repair_antennas checks a diode's own padding only, and one stood beside a
 # tie cell in eco-1 (DPL-0033). The diodes are therefore legalized again
 # with the tie cell's padding, inside an incremental global route, so that
-# the guides follow any diode that moves.
+# the guides follow any diode that moves. A net that breaks a rule though
+# it already holds a diode is not repaired again (GRT-0243), and the
+# detailed router keeps its wire: net39393 of route-8, with three diodes
+# from global route, kept a met1 side-area ratio of 592.84 against 400
+# through three rounds (run eco-6). Such a net loses its wire and is routed
+# anew from its guides.
 set antenna_report $reports/antennas_eco.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 set round 0
 while {$antenna_nets > 0 && $round < 3} {
     incr round
     puts "eco: round $round of antenna repair on $antenna_nets nets"
+    set breaking [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read [open $antenna_report]]] { set name }]
+    if {[llength $breaking] != $antenna_nets} {
+        error "eco: read [llength $breaking] nets from $antenna_report, check_antennas counted $antenna_nets"
+    }
+    set with_diodes {}
+    foreach name $breaking {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net eq "NULL"} { set net [$block findNet $name] }
+        if {$net eq "NULL"} { error "eco: no net $name from $antenna_report" }
+        foreach iterm [$net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend with_diodes $net
+                break
+            }
+        }
+    }
     set placed [record_instances]
     repair_antennas -ratio_margin 30
     global_route -start_incremental
     legalize_changes $placed
     global_route -end_incremental -allow_congestion
     global_connect
+    foreach net $with_diodes {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $with_diodes] of them already held a diode and are routed anew"
     detailed_route -output_drc $drc -verbose 1
     set markers [count_markers $drc]
     set antenna_nets [check_antennas -report_file $antenna_report]
