@@ -35,8 +35,8 @@ it needs.
      - Runs global and detailed routing with antenna repair.
    * - ``make eco``
      - Repairs setup, hold and slew on the extracted wires of the routed
-       design and routes the changed nets again. The finish stage reads
-       its database.
+       design and routes the changed nets again. The stage stands apart
+       from the chain to GDS.
    * - ``make finish``
      - Fills the rows of the routed design and writes ``final.odb``,
        ``final.def``, ``final.v``, ``final.gds`` and the SPEF of each
@@ -411,17 +411,23 @@ setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized and of each net whose
 stored wire has an extended point (the detailed router misreads those), and
-routes them again, with up to three antenna rounds. It writes
-``7_eco.odb`` and its figures before and after to
-``reports/figures_eco.txt``. The stage fails, and finish does not run, if
-the result keeps a marker, an antenna net, an unrouted net or an illegal
-cell, or if a figure ends unclean and worse than before; the database is
-then kept as ``7_eco_failed.odb``. With a slew margin of 25% (run eco-5),
+routes them again, with up to three antenna rounds; a net that still
+breaks a rule though it holds a diode, which repair leaves (GRT-0243),
+loses its wire and is routed anew. It writes ``7_eco.odb`` and its figures
+before and after to ``reports/figures_eco.txt``. The stage fails if the
+result keeps a marker, an antenna net, an unrouted net or an illegal cell,
+or if a figure ends unclean and worse than before; the database is then
+kept as ``7_eco_failed.odb``. The stage is not yet part of the chain to
+GDS, and the finish stage reads ``6_2_route.odb``: in run eco-7 on
+route-8's routed database it put a repeater west of the descriptor macro on
+the one slow net, but ``net39393``, a bank 2 write address, came back from
+its new route with the same met1 piece, and the stage stopped before its
+figures after the change (runs/route_8.rst). With a slew margin of 25% (run eco-5),
 repair sized up the loads of 1,685 nets and the rerouted wires into them
 ended with 12 pins over the limit where the routed design had one; the
 earlier rounds that failed are in ``runs/eco_1.rst``.
 
-The finish stage reads ``7_eco.odb``, first gives every net that
+The finish stage reads ``6_2_route.odb``, first gives every net that
 shares its name with an instance the suffix ``_net`` (the resizer's
 ``insert_buffer`` named a row repeater and its output net alike until the
 step gave the nets a name of their own, and neither the netlist nor the SPEF

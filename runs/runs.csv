@@ -47,3 +47,7 @@ grt-10,2026-12-23,probes on the route-6 clock tree database (not flow stages),gl
 grt-11,2026-12-23,0e996ac (route-6 clock trees in a clean checkout),global route (failed),,,,0,,,row repeaters after the first repair on the global routes on the crossing wires with estimates of 0.28 ns or more: 248 repeaters made by raw database edits; the setup repair that follows stopped with EST-0104 (inconsistent parasitics state); the step now uses the resizer's insert_buffer
 eco-4,2026-12-23,a9c5bd0 on the route-7 6_2_route.odb at 6 threads,ECO to its end (not in the chain),0.568,0,0.050,,0,,42 minutes; its own count of slew pins at ss 15 to 3 with 43 buffers and 116 resized cells; 2269 nets rerouted to 0 markers; antenna rounds on 40 then 1 nets; the SPEF read missed the nets that share a name with their row repeater (STA-1652) so the counts leave those nets out
 route-7,2026-12-23,5402e0c (clock trees of route-6; global and detailed route from a9c5bd0; finish on the same routed database after the rename),GDS and whole sign-off,0.570,0,0.033,0,0,608182,SIGNOFF OPEN: electrical open (15 slew pins at ss on five nets the row repeaters leave; worst 0.547 ns); 251 row repeaters; 1712 diodes at global route; the first sign-off of the build failed on repeater nets named like their instances (netlist and SPEF); clocks pass (tt clock pin slew 143.88 ps); insertion 3.341 ns and skew 0.509 ns at ss; IR 0.33%; power 134.4 mW; DRC LVS antennas pass
+cts-28,2026-12-24,93beaac (make cts in a clean checkout on a new machine with an empty build folder; 8 threads),clock tree,-0.067,-0.241,0.050,,,637055,inputs equal to cts-27 up to the clock trees; hold at ff +0.050 ns against +0.048 ns and 2 um2 more cell area on the estimates
+route-8,2026-12-24,f8059c5 (clock trees of cts-28; global and detailed route at a3e5ed2; finish at fca4fcb on 6_2_route.odb),GDS and whole sign-off,0.568,0,0.034,0,0,610707,SIGNOFF FAIL: antenna (2 nets: net39393 met1 592.84 against 400 after three diodes; farrow_stage_clock4_4_leaf); electrical open (1 slew pin at ss: place29344/A 0.506 ns on a clkbuf_8 net round the descriptor macro); 371 row repeaters with drivers in gaps counted; slew repair after the diodes at 20%; global route setup -0.393 ns on the estimates; 1709 diodes; clocks pass (tt clock pin slew 144.26 ps); port skew 0.308 ns; insertion 3.339 ns and skew 0.533 ns at ss; IR 0.33%; power 134.5 mW; DRC LVS pass; own checks pass
+eco-5,2026-12-24,a3e5ed2 on the route-8 6_2_route.odb at 8 threads,ECO to its end (result refused by its own comparison),0.560,0,0.050,,0,,slew margin 25%: 1685 nets changed by repair (loads sized up) and 3504 routed again; antenna rounds on 52 then 1 nets left none; slew pins at ss 1 to 12 (up to 0.62 ns on the nets of the resized cells); 35 minutes; database moved aside
+eco-6,2026-12-24,0aa929d on the route-8 6_2_route.odb at 6 threads,ECO (stopped on an antenna net),,,,,0,,one macro repeater west of the descriptor for net42154; 4 nets changed by repair; 1856 nets routed again with 0 markers; antenna rounds on 38 1 and 1 nets left net39393 (592.84 against 400; it held diodes so repair added none and the router kept its wire); database kept apart; an earlier start at 9a973ac read a SPEF that eco-5 wrote after its changes as the routed design's and was stopped
