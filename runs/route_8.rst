@@ -190,3 +190,37 @@ The ECO stage ran three times on route-8's ``6_2_route.odb``:
        left ``net39393`` at 592.84 against 400, since repair does not add
        to a net that has diodes and the router kept its wire. The stage
        kept its database apart and stopped
+   * - eco-7
+     - ``5dd63dc``, 8 threads: eco-6 with each net that breaks an antenna
+       rule though it holds a diode routed anew (its wire destroyed, its
+       guides kept)
+     - the same repeater and repair as eco-6; 1,856 nets routed again with
+       0 markers; antenna rounds on 38 nets (2 of them routed anew), then
+       1 and 1 (``net39393`` routed anew each time): it came back with the
+       same met1 piece and ratio, 592.84 against 400, and the stage kept
+       its database apart and stopped before its figures after the change
+
+Where ``net39393`` breaks the rule
+----------------------------------
+
+A script outside the repository walked the stored wire of ``net39393`` in
+route-8's ``6_2_route.odb``. Its driver, ``buf_12 place39394`` at (1442,
+918) um, feeds the write address register of bank 2 at (1575, 964) um,
+just below the south bank row (from y 968.47 um), and two buffers in the
+read channel through the gap at x 1582 um on met4. The register's ``D``
+pin sits on a met1 run of about 107 um along y 964.5 um, under the row's
+edge, which as read joins the driver only through met2; the three diodes join the
+net through the met4 branch, so none counts for that met1 piece. With the
+same guides the detailed router draws the same wire.
+
+Next steps
+----------
+
+- Give the ECO's antenna rounds a way to change such a wire: new guides
+  for the net, a jumper to a higher layer next to the pin, or a diode that
+  the router joins to the pin's own met1 piece. Then put the ECO stage in
+  the chain; its repeater west of the descriptor is meant to split
+  route-8's slow net, and the slew after that change is not measured yet.
+- The global route's setup on the estimates fell from -0.128 to -0.393 ns
+  with the 20% slew repair after the diodes; extraction still gave +0.568
+  ns at ss.

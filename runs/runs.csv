@@ -51,3 +51,4 @@ cts-28,2026-12-24,93beaac (make cts in a clean checkout on a new machine with an
 route-8,2026-12-24,f8059c5 (clock trees of cts-28; global and detailed route at a3e5ed2; finish at fca4fcb on 6_2_route.odb),GDS and whole sign-off,0.568,0,0.034,0,0,610707,SIGNOFF FAIL: antenna (2 nets: net39393 met1 592.84 against 400 after three diodes; farrow_stage_clock4_4_leaf); electrical open (1 slew pin at ss: place29344/A 0.506 ns on a clkbuf_8 net round the descriptor macro); 371 row repeaters with drivers in gaps counted; slew repair after the diodes at 20%; global route setup -0.393 ns on the estimates; 1709 diodes; clocks pass (tt clock pin slew 144.26 ps); port skew 0.308 ns; insertion 3.339 ns and skew 0.533 ns at ss; IR 0.33%; power 134.5 mW; DRC LVS pass; own checks pass
 eco-5,2026-12-24,a3e5ed2 on the route-8 6_2_route.odb at 8 threads,ECO to its end (result refused by its own comparison),0.560,0,0.050,,0,,slew margin 25%: 1685 nets changed by repair (loads sized up) and 3504 routed again; antenna rounds on 52 then 1 nets left none; slew pins at ss 1 to 12 (up to 0.62 ns on the nets of the resized cells); 35 minutes; database moved aside
 eco-6,2026-12-24,0aa929d on the route-8 6_2_route.odb at 6 threads,ECO (stopped on an antenna net),,,,,0,,one macro repeater west of the descriptor for net42154; 4 nets changed by repair; 1856 nets routed again with 0 markers; antenna rounds on 38 1 and 1 nets left net39393 (592.84 against 400; it held diodes so repair added none and the router kept its wire); database kept apart; an earlier start at 9a973ac read a SPEF that eco-5 wrote after its changes as the routed design's and was stopped
+eco-7,2026-12-24,5dd63dc on the route-8 6_2_route.odb at 8 threads,ECO (stopped on an antenna net),,,,,0,,eco-6 with each net that breaks an antenna rule though it holds a diode routed anew from its kept guides; one macro repeater; 1856 nets routed again with 0 markers; antenna rounds on 38 1 and 1 nets; net39393 came back each time with the same met1 ratio (592.84 against 400); database kept apart; 46 minutes
