@@ -218,9 +218,13 @@ Next steps
 
 - Give the ECO's antenna rounds a way to change such a wire: new guides
   for the net, a jumper to a higher layer next to the pin, or a diode that
-  the router joins to the pin's own met1 piece. Then put the ECO stage in
-  the chain; its repeater west of the descriptor is meant to split
-  route-8's slow net, and the slew after that change is not measured yet.
+  the router joins to the pin's own met1 piece. A probe outside the
+  repository that also cleared the net's guides and ran the global router
+  once more in the first antenna round (on a copy of the eco-7 stage, 6
+  threads) ended without a message in that global route, which printed
+  nothing. Then put the ECO stage in the chain; its repeater west of the
+  descriptor is meant to split route-8's slow net, and the slew after that
+  change is not measured yet.
 - The global route's setup on the estimates fell from -0.128 to -0.393 ns
   with the 20% slew repair after the diodes; extraction still gave +0.568
   ns at ss.
