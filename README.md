@@ -68,7 +68,7 @@ report, a review finding or a failing test.
 
 Bench figures come from signoff's function checks in run route-8, and
 match those of the whole CI command, which passed in a clean clone of
-commit `90fca1f`. Layout figures come from run route-8: the whole sign-off
+commit `7114cb1` (later commits change only records and documents). Layout figures come from run route-8: the whole sign-off
 run in `build/signoff/full` (not recorded, since it failed), and the
 project's own checks on the same `final.odb` with its extracted SPEF. Every
 figure on a path through the SRAMs rests on their typical-only timing view
