@@ -1,7 +1,24 @@
 # Mudgee-ROB ECO on the routed design
 
+# Rounds
+# A round repairs on the extracted wires of its input and routes what it
+# changed, and the router also lays anew every net whose wire held an
+# extended point. Such a rerouted wire can break a limit that its old wire
+# met: in run eco-8 the DAC port net dac_sample0[6] went from 0.407 to
+# 0.517 ns of slew at ss. A round that ends with a figure unclean therefore
+# starts the next round on its database, up to three rounds. The first
+# round reads the detailed route's database, a later one the database of
+# the round before.
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $::env(FLOW_BUILD)/6_2_route.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 3
+if {$eco_round == 1} {
+    set input $::env(FLOW_BUILD)/6_2_route.odb
+} else {
+    set input $::env(FLOW_BUILD)/7_eco_round_[expr {$eco_round - 1}].odb
+}
+puts "eco: round $eco_round reads $input"
+read_db $input
 set ::clock_tree_built 1
 read_constraints
 set_routing
@@ -292,8 +309,11 @@ puts "eco: $markers DRC markers"
 # it already holds a diode is not repaired again (GRT-0243), and the
 # detailed router keeps its wire: net39393 of route-8, with three diodes
 # from global route, kept a met1 side-area ratio of 592.84 against 400
-# through three rounds (run eco-6). Such a net loses its wire and is routed
-# anew from its guides.
+# through three rounds (run eco-6), and routed anew from its guides it took
+# the same met1 piece (run eco-7), since its global route held a met1 guide
+# of 131 um there. Such a net has its long met1 guides lifted to met3 or
+# met2, loses its wire and is routed anew.
+source $::env(PROJECT_ROOT)/flow/antenna_guides.tcl
 set antenna_report $reports/antennas_eco.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 set round 0
@@ -322,10 +342,12 @@ while {$antenna_nets > 0 && $round < 3} {
     legalize_changes $placed
     global_route -end_incremental -allow_congestion
     global_connect
+    set lifted 0
     foreach net $with_diodes {
+        incr lifted [lift_met1_guides $net 14]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "eco: [llength $with_diodes] of them already held a diode and are routed anew"
+    puts "eco: [llength $with_diodes] of them already held a diode and are routed anew, $lifted met1 guides lifted"
     detailed_route -output_drc $drc -verbose 1
     set markers [count_markers $drc]
     set antenna_nets [check_antennas -report_file $antenna_report]
@@ -352,7 +374,8 @@ step_done "checks"
 extract_corners after
 read_corners after
 set after [report_figures after]
-set figures [open $reports/figures_eco.txt w]
+set figures [open $reports/figures_eco_round_$eco_round.txt w]
+puts $figures "eco_round $eco_round"
 foreach {key value} $before {
     puts $figures "${key}_before [format %.3f $value]"
 }
@@ -366,11 +389,11 @@ puts $figures "antenna_rounds $round"
 puts $figures "eco_minutes [expr {([clock seconds] - $start) / 60}]"
 close $figures
 set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -scenes $slow -group_path_count 10 -digits 3 > $reports/timing_eco.txt
-report_checks -path_delay min -scenes $fast -group_path_count 10 -digits 3 >> $reports/timing_eco.txt
+report_checks -path_delay max -scenes $slow -group_path_count 10 -digits 3 > $reports/timing_eco_round_$eco_round.txt
+report_checks -path_delay min -scenes $fast -group_path_count 10 -digits 3 >> $reports/timing_eco_round_$eco_round.txt
 unset_case_analysis [get_ports scan_en]
 step_done "figures"
-puts [read [open $reports/figures_eco.txt]]
+puts [read [open $reports/figures_eco_round_$eco_round.txt]]
 
 # Compare the figures
 # Each figure must end clean, or no worse than before. A figure that got
@@ -392,3 +415,27 @@ if {[llength $worse] > 0} {
     error "eco: [join $worse {, }], database moved to 7_eco_failed.odb"
 }
 puts "eco: every figure clean or better than before"
+
+# Start the next round while a figure is unclean
+# The next round runs in a session of its own on this round's database,
+# which is kept under the round's name, and writes 7_eco.odb in its turn.
+set unclean {}
+foreach {key value} $after {
+    if {$key eq "slew_pins_ss" ? $value > 0 : $value < 0} {
+        lappend unclean $key
+    }
+}
+if {[llength $unclean] == 0} {
+    file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
+    puts "eco: every figure clean after round $eco_round"
+} elseif {$eco_round < $last_round} {
+    puts "eco: [join $unclean {, }] unclean after round $eco_round, starting round [expr {$eco_round + 1}]"
+    file rename -force $::env(FLOW_BUILD)/7_eco.odb $::env(FLOW_BUILD)/7_eco_round_$eco_round.odb
+    set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+    exec openroad -threads [ord::thread_count] -no_init -exit [info script] \
+        > $::env(FLOW_BUILD)/7_eco_round_$::env(ECO_ROUND).log 2>@1
+    puts "eco: round $::env(ECO_ROUND) ended, its log is 7_eco_round_$::env(ECO_ROUND).log"
+} else {
+    file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
+    puts "eco: [join $unclean {, }] still unclean after the last round, $eco_round"
+}

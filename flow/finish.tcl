@@ -1,7 +1,7 @@
 # Mudgee-ROB fill and finish
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
-set input $::env(FLOW_BUILD)/6_2_route.odb
+set input $::env(FLOW_BUILD)/7_eco.odb
 puts "finish: reading $input"
 read_db $input
 

@@ -185,21 +185,19 @@ route: $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/reports/congestion.png
 
 # ECO on the routed database
 # The stage repairs what the extracted wires break and routes the changed
-# nets again. It stays apart from the chain to GDS until it ends clean on
-# the full design: in run eco-7 it mended the one slow pin of route-8 but
-# left net39393 breaking an antenna rule.
+# nets again; finish reads its database.
 $(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
 	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/macro_repeaters.tcl \
-		$(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/route)
+		$(PROJECT_ROOT)/flow/antenna_guides.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/route)
 
 $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_eco.log $(PROJECT_ROOT)/flow/eco.tcl
 
-# Fill, netlist, parasitics and GDS
 eco: $(FLOW_BUILD)/7_eco.odb
 
-$(STAMPS)/finish: $(FLOW_BUILD)/6_2_route.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/route)
+# Fill, netlist, parasitics and GDS
+$(STAMPS)/finish: $(FLOW_BUILD)/7_eco.odb FORCE
+	$(call update_stamp,$(PROJECT_ROOT)/flow/finish.tcl $(STAMPS)/eco)
 
 $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log $(PROJECT_ROOT)/flow/finish.tcl
