@@ -411,23 +411,40 @@ setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized and of each net whose
 stored wire has an extended point (the detailed router misreads those), and
-routes them again, with up to three antenna rounds; a net that still
-breaks a rule though it holds a diode, which repair leaves (GRT-0243),
-loses its wire and is routed anew. It writes ``7_eco.odb`` and its figures
-before and after to ``reports/figures_eco.txt``. The stage fails if the
-result keeps a marker, an antenna net, an unrouted net or an illegal cell,
-or if a figure ends unclean and worse than before; the database is then
-kept as ``7_eco_failed.odb``. The stage is not yet part of the chain to
-GDS, and the finish stage reads ``6_2_route.odb``: in run eco-7 on
-route-8's routed database it put a repeater west of the descriptor macro on
-the one slow net, but ``net39393``, a bank 2 write address, came back from
-its new route with the same met1 piece, and the stage stopped before its
-figures after the change (runs/route_8.rst). With a slew margin of 25% (run eco-5),
-repair sized up the loads of 1,685 nets and the rerouted wires into them
-ended with 12 pins over the limit where the routed design had one; the
-earlier rounds that failed are in ``runs/eco_1.rst``.
+routes them again, with up to three antenna rounds. A net that still
+holds a pin over the slew limit after repair, on its extracted wire or its
+estimate, is routed again as well, and once the global router has given it
+guides, each of its met1 and met2 guides longer than 14 um moves up to
+met3 (east-west) or met4 (north-south), with a stack of guides from the old
+layer to the new one in its end gcells (``flow/lift_guides.tcl``): at their
+minimum widths met1 and met2 have 0.89 ohm per micron, met3 and met4 0.16,
+and repair, which judges a net by its Steiner estimate, leaves such a wire
+alone. A net that still breaks an antenna rule though it holds a diode,
+which repair leaves (GRT-0243), loses its wire and has its long met1
+guides lifted the same way. ``net39393`` of route-8 shows
+why: its global route held a met1 guide of 131 um beside the south bank
+row, the detailed router laid a 107 um met1 piece there whose side-area
+ratio at a register's D pin was 592.84 against 400, its three diodes joined
+it through met4 and so did not count for that piece, and routed anew from
+the same guides it took the same piece (run eco-7). With the guide lifted
+it passed in the first antenna round (run eco-8).
 
-The finish stage reads ``6_2_route.odb``, first gives every net that
+A round writes ``7_eco.odb`` and its figures before and after to
+``reports/figures_eco_round_N.txt``. It fails if the result keeps a
+marker, an antenna net, an unrouted net or an illegal cell, or if a figure
+ends unclean and worse than before; the database is then kept as
+``7_eco_failed.odb``. Rerouting the nets with extended points can break a
+limit that their old wires met (in run eco-8 the DAC port net
+``dac_sample0[6]`` went from 0.407 to 0.517 ns at ss), so a round that ends
+with a figure unclean keeps its database as ``7_eco_round_N.odb`` and
+starts the next round on it, in a session of its own, up to three rounds;
+the last round's figures are copied to ``reports/figures_eco.txt``. With a
+slew margin of 25% (run eco-5), repair sized up the loads of 1,685 nets and
+the rerouted wires into them ended with 12 pins over the limit where the
+routed design had one; the earlier rounds that failed are in
+``runs/eco_1.rst``.
+
+The finish stage reads ``7_eco.odb``, first gives every net that
 shares its name with an instance the suffix ``_net`` (the resizer's
 ``insert_buffer`` named a row repeater and its output net alike until the
 step gave the nets a name of their own, and neither the netlist nor the SPEF

@@ -10,6 +10,7 @@
 # round reads the detailed route's database, a later one the database of
 # the round before.
 source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/lift_guides.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set last_round 3
 if {$eco_round == 1} {
@@ -233,6 +234,18 @@ foreach net [$block getNets] {
         }
     }
 }
+# The nets that still hold a pin over the slew limit are routed again too,
+# with their long met1 and met2 guides lifted to met3 and met4 once the
+# global router has given them guides: repair judges a net's buffering by
+# its Steiner estimate, and it left the DAC port net of run eco-8 with
+# 0.517 ns on its extracted wire of 530 um on met1 and 284 um on met2.
+set slew_after_repair $reports/slew_eco_repaired.txt
+count_slew_pins $slow $slew_after_repair
+set slow_nets [slow_nets $slew_after_repair]
+foreach net $slow_nets {
+    dict set changed [$net getName] $net
+}
+puts "eco: [llength $slow_nets] nets still over the slew limit on their estimates or extracted wires"
 set repaired [dict size $changed]
 set decoder [odb::dbWireDecoder]
 dict for {name wire} $wires {
@@ -249,7 +262,7 @@ dict for {name wire} $wires {
     }
 }
 puts "eco: [dict size $placed] cells before repair, [llength [$block getInsts]] after"
-puts "eco: $repaired nets changed by repair, [expr {[dict size $changed] - $repaired}] with extended points"
+puts "eco: $repaired nets changed by repair or slow, [expr {[dict size $changed] - $repaired}] with extended points"
 
 # Put the wires of unchanged nets back
 set kept 0
@@ -290,6 +303,12 @@ dict for {name net} $changed {
 if {$unguided > 0} {
     error "eco: $unguided of [dict size $changed] changed nets have no global route"
 }
+set lifted 0
+foreach net $slow_nets {
+    incr lifted [lift_guides $net met1 14]
+    incr lifted [lift_guides $net met2 14]
+}
+puts "eco: $lifted guides of the slow nets lifted"
 step_done "global_route"
 
 # Route in detail
@@ -312,8 +331,7 @@ puts "eco: $markers DRC markers"
 # through three rounds (run eco-6), and routed anew from its guides it took
 # the same met1 piece (run eco-7), since its global route held a met1 guide
 # of 131 um there. Such a net has its long met1 guides lifted to met3 or
-# met2, loses its wire and is routed anew.
-source $::env(PROJECT_ROOT)/flow/antenna_guides.tcl
+# met2 (flow/lift_guides.tcl), loses its wire and is routed anew.
 set antenna_report $reports/antennas_eco.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 set round 0
@@ -344,7 +362,7 @@ while {$antenna_nets > 0 && $round < 3} {
     global_connect
     set lifted 0
     foreach net $with_diodes {
-        incr lifted [lift_met1_guides $net 14]
+        incr lifted [lift_guides $net met1 14]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco: [llength $with_diodes] of them already held a diode and are routed anew, $lifted met1 guides lifted"
