@@ -419,7 +419,11 @@ met3 (east-west) or met4 (north-south), with a stack of guides from the old
 layer to the new one in its end gcells (``flow/lift_guides.tcl``): at their
 minimum widths met1 and met2 have 0.89 ohm per micron, met3 and met4 0.16,
 and repair, which judges a net by its Steiner estimate, leaves such a wire
-alone. A net that still breaks an antenna rule though it holds a diode,
+alone. Every other net routed again has its met1 and met2 guides over
+100 um lifted the same way, because the reroute of the nets with extended
+points made one new slow wire in each round of runs eco-8 and eco-9 (the
+DAC port net on 530 um of met1, then a bank 5 ``din0`` net on 267 um of
+met2). A net that still breaks an antenna rule though it holds a diode,
 which repair leaves (GRT-0243), loses its wire and has its long met1
 guides lifted the same way. ``net39393`` of route-8 shows
 why: its global route held a met1 guide of 131 um beside the south bank

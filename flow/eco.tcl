@@ -303,12 +303,24 @@ dict for {name net} $changed {
 if {$unguided > 0} {
     error "eco: $unguided of [dict size $changed] changed nets have no global route"
 }
+# Every other net routed again has its met1 and met2 guides over 100 um
+# lifted the same way, since the reroute of the nets with extended points
+# made a new slow wire in each round of runs eco-8 and eco-9: dac_sample0[6]
+# above, then a bank 5 din0 net on 267 um of met2 (0.51 ns). In the
+# database of eco-9's second round, 241 of the 1,809 nets with extended
+# points held such a guide.
 set lifted 0
-foreach net $slow_nets {
-    incr lifted [lift_guides $net met1 14]
-    incr lifted [lift_guides $net met2 14]
+set lifted_nets 0
+dict for {name net} $changed {
+    if {$net in $slow_nets} {
+        set count [expr {[lift_guides $net met1 14] + [lift_guides $net met2 14]}]
+    } else {
+        set count [expr {[lift_guides $net met1 100] + [lift_guides $net met2 100]}]
+    }
+    incr lifted $count
+    incr lifted_nets [expr {$count > 0}]
 }
-puts "eco: $lifted guides of the slow nets lifted"
+puts "eco: $lifted guides of $lifted_nets nets lifted"
 step_done "global_route"
 
 # Route in detail
