@@ -6,13 +6,13 @@
 # extended point. Such a rerouted wire can break a limit that its old wire
 # met: in run eco-8 the DAC port net dac_sample0[6] went from 0.407 to
 # 0.517 ns of slew at ss. A round that ends with a figure unclean therefore
-# starts the next round on its database, up to three rounds. The first
+# starts the next round on its database, up to two rounds. The first
 # round reads the detailed route's database, a later one the database of
 # the round before.
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/lift_guides.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set last_round 3
+set last_round 2
 if {$eco_round == 1} {
     set input $::env(FLOW_BUILD)/6_2_route.odb
 } else {
@@ -247,10 +247,14 @@ foreach net $slow_nets {
 }
 puts "eco: [llength $slow_nets] nets still over the slew limit on their estimates or extracted wires"
 set repaired [dict size $changed]
+# A later round keeps those wires: each round's reroute of about 1,800
+# such nets made one new slow wire (runs eco-8 and eco-9), so a later round
+# routes only what it changed, and a pin that the kept wires leave without
+# an access point is dealt with as the detailed route meets it.
 set decoder [odb::dbWireDecoder]
 dict for {name wire} $wires {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $changed $name]} {
+    if {$eco_round > 1 || $net eq "NULL" || [dict exists $changed $name]} {
         continue
     }
     $decoder begin $wire
@@ -303,30 +307,46 @@ dict for {name net} $changed {
 if {$unguided > 0} {
     error "eco: $unguided of [dict size $changed] changed nets have no global route"
 }
-# Every other net routed again has its met1 and met2 guides over 100 um
-# lifted the same way, since the reroute of the nets with extended points
-# made a new slow wire in each round of runs eco-8 and eco-9: dac_sample0[6]
-# above, then a bank 5 din0 net on 267 um of met2 (0.51 ns). In the
-# database of eco-9's second round, 241 of the 1,809 nets with extended
-# points held such a guide.
+# In run eco-11 every other net routed again also had its met1 and met2
+# guides over 100 um lifted (296 guides of 237 nets), and the longer met3
+# and met4 pieces broke antenna rules on 135 nets, whose new diodes took
+# three bank din0 nets to 0.51 to 0.56 ns; that rule was dropped.
 set lifted 0
-set lifted_nets 0
-dict for {name net} $changed {
-    if {$net in $slow_nets} {
-        set count [expr {[lift_guides $net met1 14] + [lift_guides $net met2 14]}]
-    } else {
-        set count [expr {[lift_guides $net met1 100] + [lift_guides $net met2 100]}]
-    }
-    incr lifted $count
-    incr lifted_nets [expr {$count > 0}]
+foreach net $slow_nets {
+    incr lifted [lift_guides $net met1 14]
+    incr lifted [lift_guides $net met2 14]
 }
-puts "eco: $lifted guides of $lifted_nets nets lifted"
+puts "eco: $lifted guides of the slow nets lifted"
 step_done "global_route"
 
 # Route in detail
 set drc $reports/drc_eco.rpt
 file delete $drc
-detailed_route -output_drc $drc -verbose 1
+# In a later round, a pin that the kept wires leave without an access point
+# stops the router (DRT-1231, as on regs/counter[125] RESET_B when only
+# net39393 lost its wire). The net of the pin that the log names then loses
+# its wire too, and the router runs again, up to four times.
+proc route_in_detail {drc} {
+    global eco_round block
+    set log $::env(FLOW_BUILD)/7_eco_round_$eco_round.log
+    set tries 0
+    while {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+        if {$eco_round == 1 || ![string match *DRT-1231* $message] || [incr tries] > 4} {
+            error $message
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [open $log]]]
+        if {[llength $pins] == 0} { error "eco: $message, but $log names no pin" }
+        set name [string map {\\ ""} [lindex $pins end]]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for the pin $name of DRT-1231" }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco: the pin $name of DRT-1231 has no wired net" }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: DRT-1231 on $name, [$net getName] loses its wire, routing again"
+    }
+}
+route_in_detail $drc
 set markers [count_markers $drc]
 step_done "detailed_route"
 puts "eco: $markers DRC markers"
@@ -378,7 +398,7 @@ while {$antenna_nets > 0 && $round < 3} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco: [llength $with_diodes] of them already held a diode and are routed anew, $lifted met1 guides lifted"
-    detailed_route -output_drc $drc -verbose 1
+    route_in_detail $drc
     set markers [count_markers $drc]
     set antenna_nets [check_antennas -report_file $antenna_report]
     step_done "antenna round $round"
@@ -449,23 +469,31 @@ puts "eco: every figure clean or better than before"
 # Start the next round while a figure is unclean
 # The next round runs in a session of its own on this round's database,
 # which is kept under the round's name, and writes 7_eco.odb in its turn.
+# A round that fails or ends worse leaves the earlier round's database as
+# the stage's result.
 set unclean {}
 foreach {key value} $after {
     if {$key eq "slew_pins_ss" ? $value > 0 : $value < 0} {
         lappend unclean $key
     }
 }
+file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
 if {[llength $unclean] == 0} {
-    file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
     puts "eco: every figure clean after round $eco_round"
 } elseif {$eco_round < $last_round} {
-    puts "eco: [join $unclean {, }] unclean after round $eco_round, starting round [expr {$eco_round + 1}]"
-    file rename -force $::env(FLOW_BUILD)/7_eco.odb $::env(FLOW_BUILD)/7_eco_round_$eco_round.odb
-    set ::env(ECO_ROUND) [expr {$eco_round + 1}]
-    exec openroad -threads [ord::thread_count] -no_init -exit [info script] \
-        > $::env(FLOW_BUILD)/7_eco_round_$::env(ECO_ROUND).log 2>@1
-    puts "eco: round $::env(ECO_ROUND) ended, its log is 7_eco_round_$::env(ECO_ROUND).log"
+    set next [expr {$eco_round + 1}]
+    puts "eco: [join $unclean {, }] unclean after round $eco_round, starting round $next"
+    set kept $::env(FLOW_BUILD)/7_eco_round_$eco_round.odb
+    file rename -force $::env(FLOW_BUILD)/7_eco.odb $kept
+    set ::env(ECO_ROUND) $next
+    if {[catch {exec openroad -threads [ord::thread_count] -no_init -exit [info script] \
+                    > $::env(FLOW_BUILD)/7_eco_round_$next.log 2>@1} message]} {
+        file copy -force $kept $::env(FLOW_BUILD)/7_eco.odb
+        file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
+        puts "eco: round $next failed or ended worse (7_eco_round_$next.log: [lindex [split $message \n] end]), the result is round $eco_round"
+    } else {
+        puts "eco: round $next ended, its log is 7_eco_round_$next.log"
+    }
 } else {
-    file copy -force $reports/figures_eco_round_$eco_round.txt $reports/figures_eco.txt
     puts "eco: [join $unclean {, }] still unclean after the last round, $eco_round"
 }
