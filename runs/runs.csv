@@ -52,3 +52,7 @@ route-8,2026-12-24,f8059c5 (clock trees of cts-28; global and detailed route at 
 eco-5,2026-12-24,a3e5ed2 on the route-8 6_2_route.odb at 8 threads,ECO to its end (result refused by its own comparison),0.560,0,0.050,,0,,slew margin 25%: 1685 nets changed by repair (loads sized up) and 3504 routed again; antenna rounds on 52 then 1 nets left none; slew pins at ss 1 to 12 (up to 0.62 ns on the nets of the resized cells); 35 minutes; database moved aside
 eco-6,2026-12-24,0aa929d on the route-8 6_2_route.odb at 6 threads,ECO (stopped on an antenna net),,,,,0,,one macro repeater west of the descriptor for net42154; 4 nets changed by repair; 1856 nets routed again with 0 markers; antenna rounds on 38 1 and 1 nets left net39393 (592.84 against 400; it held diodes so repair added none and the router kept its wire); database kept apart; an earlier start at 9a973ac read a SPEF that eco-5 wrote after its changes as the routed design's and was stopped
 eco-7,2026-12-24,5dd63dc on the route-8 6_2_route.odb at 8 threads,ECO (stopped on an antenna net),,,,,0,,eco-6 with each net that breaks an antenna rule though it holds a diode routed anew from its kept guides; one macro repeater; 1856 nets routed again with 0 markers; antenna rounds on 38 1 and 1 nets; net39393 came back each time with the same met1 ratio (592.84 against 400); database kept apart; 46 minutes
+eco-8,2026-12-24,working tree of 439fd03 before the stage's rounds (a net that keeps an antenna break with a diode has its long met1 guides lifted) on the route-8 6_2_route.odb at 8 threads,ECO to its end,0.568,0,0.051,,0,,one macro repeater; 4 nets changed by repair and 1852 with extended points routed again with 0 markers; antenna round 1 on 38 nets (2 with diodes and 6 met1 guides lifted; net39393 among them) left none; slew pins at ss 1 to 1: place29344/A mended and the DAC port net dac_sample0[6] rerouted on 530 um of met1 and 284 um of met2 went from 0.407 to 0.517 ns; 25 minutes
+eco-9,2026-12-24,c34bbf5 started by hand as round 2 on eco-8's database at 6 threads,ECO round 2 to its end and round 3 stopped,0.568,0,0.051,,0,,the port net routed again with 3 guides lifted (met1 to met3 and met2 to met4) and no longer over; 1814 nets with extended points routed again; antenna rounds on 11 and 2 nets left none; a new slow pin: banks/bank[5].macro/macro/din0[19] 0.51 ns (267 um of met2; 22 diodes); 37 minutes; round 3 (repair mended the din0 net) was stopped in its global route to free the cores
+eco-10,2026-12-24,c34bbf5 (make eco in a clean checkout on copies of the route-8 stages; 8 threads),ECO rounds 1 to 3 (round 3 refused by its own comparison and make stopped),0.568,0,0.051,,0,,round 1 as eco-8 (1 slow pin: dac_sample0[6] 0.52 ns; 22 minutes); round 2 as eco-9 (1 slow pin: banks/bank[5].macro/macro/din0[19] 0.51 ns; 31 minutes); round 3: repair mended the din0 net but the reroute of 1808 nets with extended points brought back dac_sample0[6] at 0.52 ns and banks/bank[5].macro/macro/din0[17] at 0.50 ns (2 pins; 25 minutes)
+eco-11,2026-12-24,e292877 (make eco on copies of the route-8 stages; 7 threads beside eco-10),ECO round 1 (refused by its own comparison),0.568,0,0.050,,0,,every rerouted net's met1 and met2 guides over 100 um lifted (296 guides of 237 nets): antenna rounds on 135 and 3 nets left none; slew pins at ss 1 to 3: banks/bank[5].macro/macro/din0[19] 0.56 ns and bank 5 din0[20] and bank 4 din0[21] at 0.51 ns; 38 minutes
