@@ -409,44 +409,53 @@ beside the macro on the shorter way round, at the point that halves it
 line over the macro. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
-each net whose pins were added, moved or resized and of each net whose
-stored wire has an extended point (the detailed router misreads those), and
-routes them again, with up to three antenna rounds. A net that still
-holds a pin over the slew limit after repair, on its extracted wire or its
-estimate, is routed again as well, and once the global router has given it
-guides, each of its met1 and met2 guides longer than 14 um moves up to
-met3 (east-west) or met4 (north-south), with a stack of guides from the old
-layer to the new one in its end gcells (``flow/lift_guides.tcl``): at their
-minimum widths met1 and met2 have 0.89 ohm per micron, met3 and met4 0.16,
-and repair, which judges a net by its Steiner estimate, leaves such a wire
-alone. Every other net routed again has its met1 and met2 guides over
-100 um lifted the same way, because the reroute of the nets with extended
-points made one new slow wire in each round of runs eco-8 and eco-9 (the
-DAC port net on 530 um of met1, then a bank 5 ``din0`` net on 267 um of
-met2). A net that still breaks an antenna rule though it holds a diode,
-which repair leaves (GRT-0243), loses its wire and has its long met1
-guides lifted the same way. ``net39393`` of route-8 shows
-why: its global route held a met1 guide of 131 um beside the south bank
-row, the detailed router laid a 107 um met1 piece there whose side-area
-ratio at a register's D pin was 592.84 against 400, its three diodes joined
-it through met4 and so did not count for that piece, and routed anew from
-the same guides it took the same piece (run eco-7). With the guide lifted
-it passed in the first antenna round (run eco-8).
+each net whose pins were added, moved or resized, and routes them again,
+with up to three antenna rounds.
 
-A round writes ``7_eco.odb`` and its figures before and after to
-``reports/figures_eco_round_N.txt``. It fails if the result keeps a
-marker, an antenna net, an unrouted net or an illegal cell, or if a figure
-ends unclean and worse than before; the database is then kept as
-``7_eco_failed.odb``. Rerouting the nets with extended points can break a
-limit that their old wires met (in run eco-8 the DAC port net
-``dac_sample0[6]`` went from 0.407 to 0.517 ns at ss), so a round that ends
-with a figure unclean keeps its database as ``7_eco_round_N.odb`` and
-starts the next round on it, in a session of its own, up to three rounds;
-the last round's figures are copied to ``reports/figures_eco.txt``. With a
-slew margin of 25% (run eco-5), repair sized up the loads of 1,685 nets and
-the rerouted wires into them ended with 12 pins over the limit where the
-routed design had one; the earlier rounds that failed are in
-``runs/eco_1.rst``.
+A net that still holds a pin over the slew limit after repair, on its
+extracted wire or its estimate, is routed again as well. Once the global
+router has given it guides, each of its met1 and met2 guides longer than
+14 um moves up to met3 (east-west) or met4 (north-south), with a stack of
+guides from the old layer to the new one in its end gcells
+(``flow/lift_guides.tcl``). At their minimum widths met1 and met2 have
+0.89 ohm per micron, met3 and met4 0.16, and repair, which judges a net by
+its Steiner estimate, leaves such a wire alone. A net that still breaks an
+antenna rule though it holds a diode, which repair leaves (GRT-0243),
+loses its wire and has its long met1 guides lifted the same way.
+``net39393`` of route-8 shows why: its global route held a met1 guide of
+131 um beside the south bank row, the detailed router laid a 107 um met1
+piece there whose side-area ratio at a register's D pin was 592.84 against
+400, its three diodes joined it through met4 and so did not count for that
+piece, and routed anew from the same guides it took the same piece (run
+eco-7). With the guide lifted it passed in the first antenna round (run
+eco-8).
+
+The stage works in rounds, each in a session of its own, at most two. A
+round writes ``7_eco.odb`` and its figures before and after to
+``reports/figures_eco_round_N.txt``, copied to ``reports/figures_eco.txt``.
+It fails if the result keeps a marker, an antenna net, an unrouted net or
+an illegal cell, or if a figure ends unclean and worse than before; the
+database is then kept as ``7_eco_failed.odb``. The first round also drops
+and routes again the wire of every net that holds an extended point (about
+1,850 nets), since with those wires kept the detailed router stopped on
+pins without an access point (DRT-1231). That reroute can break a limit
+that the old wire met: the DAC port net ``dac_sample0[6]`` went from 0.407
+to 0.517 ns at ss in run eco-8, and each further round that rerouted them
+made a new slow wire (runs eco-9 and eco-10). So a round that ends with a
+figure unclean keeps its database as ``7_eco_round_N.odb`` and starts a
+second round on it, which keeps those wires and routes only what it
+changes; should the router stop on a pin without an access point, the
+pin's net loses its wire and the router runs again, up to four times. If
+the second round fails or ends worse, the first round's database stands as
+the result. In run eco-12 the first round mended route-8's slow pin and
+its antenna nets and left the port net at 0.52 ns; the second routed that
+net alone again and ended with every figure clean. Lifting the met1 and
+met2 guides over 100 um of every rerouted net (run eco-11, 237 nets) made
+135 antenna nets, whose diodes took three bank ``din0`` nets over the
+limit, and was dropped. With a slew margin of 25% (run eco-5), repair sized
+up the loads of 1,685 nets and the rerouted wires into them ended with 12
+pins over the limit where the routed design had one; the earlier rounds
+that failed are in ``runs/eco_1.rst``.
 
 The finish stage reads ``7_eco.odb``, first gives every net that
 shares its name with an instance the suffix ``_net`` (the resizer's

@@ -10,9 +10,10 @@ specification, and the timing and floorplan behind the figures here in the
 specification.
 
 The build that is handed off has one interpolator lane and serves the
-instrument's 61.44 MSps grade. Figures on this page come from run route-8,
-``make signoff`` at 8 threads on commit ``f8059c5`` (runs/route_8.rst says
-how its build was made), unless a figure names another run. Release 1.0, commit ``7d04c08``, is run route-5.
+instrument's 61.44 MSps grade. Figures on this page come from run route-9,
+the signed-off build: ``make signoff`` at 8 threads on commit ``7f41009``
+(runs/route_9.rst says how its build was made), unless a figure names
+another run. Release 1.0, commit ``7d04c08``, is run route-5.
 Both builds have the same synthesis, floorplan and placement inputs, so the
 same outline and pins, and their scan chains have the same lengths;
 route-5's own figures are in runs/route_5.rst.
@@ -86,31 +87,31 @@ every path between them inside the block is a bounded crossing.
      - source
      - period (ns)
      - entry
-     - insertion delay and skew at ss, ff (run route-8)
+     - insertion delay and skew at ss, ff (run route-9)
    * - ``clk_core``
      - the instrument clock generator
      - 12.698
      - south, met2, x 1,526.5
-     - 3.339 and 0.533 ns, 1.325 and 0.225 ns
+     - 3.346 and 0.545 ns, 1.328 and 0.231 ns
    * - ``clk_stor``
      - the storage interface
      - 13.333
      - west, met3, y 572.9
-     - 1.876 and 0.121 ns, 0.729 and 0.044 ns
+     - 1.877 and 0.118 ns, 0.730 and 0.044 ns
    * - ``clk_dac``
      - the DAC interface
      - 16.276
      - east, met3, y 488.6
-     - 1.395 and 0.012 ns, 0.550 and 0.006 ns
+     - 1.394 and 0.012 ns, 0.550 and 0.006 ns
    * - ``clk_reg``
      - the register bus
      - 40.0
      - south, met2, x 1,424.4
-     - 1.307 and 0.028 ns, 0.511 and 0.012 ns
+     - 1.301 and 0.028 ns, 0.509 and 0.012 ns
 
 The targets are at most 3.5 ns of insertion delay on every clock, and at
 most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others, and
-run route-8 meets them at ss and ff. The clock pin slew at tt was 144.26 ps
+run route-9 meets them at ss and ff. The clock pin slew at tt was 144.27 ps
 against at most 150 ps. The clk_stor, clk_dac and clk_reg ports each drive
 a chain of clock inverters from beside the pin to the root of their tree.
 The Liberty views include the insertion delay of each clock.
@@ -315,7 +316,7 @@ no test patterns are provided.
 
    * - chains
      - domain
-     - length in run route-8 (flops)
+     - length in run route-9 (flops)
    * - 0 to 4
      - clk_core
      - 911 for chains 0 and 1, 910 for the others
@@ -357,9 +358,9 @@ must be allowed to reach the strap ends through it.
    * - figure
      - result
    * - power on the workload run, tt, with 4 mW for each SRAM
-     - 134.5 mW for one instance (run route-8)
+     - 134.5 mW for one instance (run route-9)
    * - static IR drop, VDD and VSS, at that power
-     - 0.33% (5.92 mV) and 0.33% (5.95 mV), at most 3% (run route-8)
+     - 0.33% (5.92 mV) and 0.33% (5.95 mV), at most 3% (run route-9)
 
 The 3% is the block's own share of the chip's drop budget. Your grid's drop
 up to the strap ends comes on top of it and must fit in the rest of the
@@ -424,6 +425,7 @@ are therefore estimates.
 Open items
 ----------
 
-Neither release 1.0 nor the later build of run route-8 is signed off, and
-the README lists what is open with the run and commit of each figure. The
-layout figures on this page are from run route-8, on the one-lane build.
+Run route-9 is signed off (SIGNOFF PASS, with an empty pending list);
+release 1.0 is not, and no release has been cut from route-9 yet. The
+README lists what is open with the run and commit of each figure. The
+layout figures on this page are from run route-9, on the one-lane build.

@@ -44,23 +44,24 @@ files, and the first line of each names its run and generator. A latency is
 the mean late arrival of a group's pins, and the capture rows give the
 latest capture register arrival of each macro (latency) and its margin.
 
-.. csv-table:: Achieved at ss (run route-7)
-   :file: ../runs/route_7_skew_table_ss.tsv
+.. csv-table:: Achieved at ss (run route-9)
+   :file: ../runs/route_9_skew_table_ss.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ff (run route-7)
-   :file: ../runs/route_7_skew_table_ff.tsv
+.. csv-table:: Achieved at ff (run route-9)
+   :file: ../runs/route_9_skew_table_ff.tsv
    :delim: tab
    :header-rows: 2
 
-In run route-7 the nominal latency of the ordinary clk_core registers was
-2.902 ns at ss and 1.133 ns at ff, and both groups met their schedule at
-both corners: ``sram_read`` at +0.229 ns and +0.120 ns, ``sram_write`` at
--0.028 ns and -0.003 ns. The insertion delay was 3.341 ns at ss and
-1.325 ns at ff, and the unscheduled skew 0.509 ns and 0.206 ns; the clock
-trees are those of route-6 (3.345 ns and 0.524 ns at ss), and the change
-lies in the routes. The capture
+In run route-9, the signed-off build, the nominal latency of the ordinary
+clk_core registers was 2.904 ns at ss and 1.134 ns at ff, and both groups
+met their schedule at both corners: ``sram_read`` at +0.224 ns and
++0.116 ns, ``sram_write`` at -0.014 ns and +0.001 ns. The insertion delay
+was 3.346 ns at ss and 1.328 ns at ff, and the unscheduled skew 0.545 ns
+and 0.231 ns. The clock trees are those of route-6 (3.345 ns and 0.524 ns
+at ss); route-7 and route-8 read 3.341 and 3.339 ns, and the differences
+lie in the routes, route-9's ECO stage among them. The capture
 gates hang on capture taps of their own beside each channel tap (run
 cts-25, ``runs/cts_3.rst``), which took the read clocks 0.13 ns earlier than
 in run route-3, where the insertion delay at ss was 3.531 ns. Route-5, the
@@ -77,12 +78,12 @@ latest clock arrival at its capture registers, their hold time and the
 0.05 ns hold uncertainty. The skew check gives the worst register of each
 macro at each corner, in the capture rows of the tables above.
 
-Every macro met the rule at both corners in run route-7. The smallest
-margins were +0.164 ns at ss (``banks/bank[3]``) and +0.052 ns at ff
+Every macro met the rule at both corners in run route-9. The smallest
+margins were +0.164 ns at ss (``banks/bank[4]``) and +0.052 ns at ff
 (``descriptor``). The rule binds at ff, because the derates part the early
 read clock from the late capture clock there by about 0.13 ns.
 
 The clock pin slew at tt was 0.144 ns against at most 0.150 ns in runs
-route-6 and route-7. In route-5 it was 0.151 ns, on the two registers of one cloned
+route-6 to route-9. In route-5 it was 0.151 ns, on the two registers of one cloned
 Farrow clock gate that drove them without a leaf buffer, about 240 um
 apart; such clusters now take one.

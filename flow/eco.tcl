@@ -2,13 +2,13 @@
 
 # Rounds
 # A round repairs on the extracted wires of its input and routes what it
-# changed, and the router also lays anew every net whose wire held an
-# extended point. Such a rerouted wire can break a limit that its old wire
-# met: in run eco-8 the DAC port net dac_sample0[6] went from 0.407 to
-# 0.517 ns of slew at ss. A round that ends with a figure unclean therefore
-# starts the next round on its database, up to two rounds. The first
-# round reads the detailed route's database, a later one the database of
-# the round before.
+# changed. The first round also lays anew every net whose wire held an
+# extended point, and such a rerouted wire can break a limit that its old
+# wire met: in run eco-8 the DAC port net dac_sample0[6] went from 0.407
+# to 0.517 ns of slew at ss. A first round that ends with a figure unclean
+# therefore starts a second round on its database, which routes only what
+# it changes. The first round reads the detailed route's database, the
+# second the first round's.
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/lift_guides.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -390,7 +390,10 @@ while {$antenna_nets > 0 && $round < 3} {
     repair_antennas -ratio_margin 30
     global_route -start_incremental
     legalize_changes $placed
-    global_route -end_incremental -allow_congestion
+    # Without a report file named, this global route wrote its congestion
+    # report to a file named by a stray control character in the working
+    # folder (seen after run eco-12).
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_antenna.rpt
     global_connect
     set lifted 0
     foreach net $with_diodes {

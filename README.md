@@ -13,7 +13,7 @@ asynchronous clocks (core 78.75 MHz, storage 75 MHz, DAC 61.44 MHz, register
 port 25 MHz) and nine SRAM macros. The instrument carries two engines, one
 per channel.
 
-![Routed design of run route-8: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
+![Routed design of run route-9: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
 
 The interface specification (doc/interface.rst) gives everything seen at the
 ports and registers, the specification (doc/specification.rst) the plan,
@@ -23,19 +23,21 @@ written skew schedule.
 
 ## Status
 
-**Nothing is signed off yet.** The latest build is run route-8
-(runs/route_8.rst), made from an empty build folder on a new machine at 8
-threads: `make cts` in a clean checkout of commit `93beaac`, global and
-detailed route at `a3e5ed2`, and the finish stage, the views, the whole
-sign-off and the project's own checks at `f8059c5`, with the finish stage
-reading the detailed route's database. It ended **SIGNOFF FAIL**: 26
-checks passed, antenna failed on two nets that detailed route's three
-antenna rounds left, and electrical stayed open under its pending row with
-one pin over the slew limit at ss (15 in route-7). Every project check
-passed. The antenna failure now stands in signoff/pending as well; the
-sign-off was not run again with that row. Every figure below is from route-8 unless the table says
-otherwise. The last run that `signoff run --record` wrote to
-runs/signoff.csv is route-7 (SIGNOFF OPEN); a failed run is not recorded.
+**Run route-9 is signed off: `make signoff` ended SIGNOFF PASS for
+mudgee_rob** (28 checks passed; lock, frozen, rebuilt, levels, faults and
+record not applicable), and every project check passed. runs/route_9.rst
+gives the run:
+route-8's stages up to detailed route (runs/route_8.rst, built from an
+empty build folder at 8 threads), then `make eco` at commit `210b3e0`
+(run eco-12) and `make signoff` at commit `7f41009`, both at 8 threads in
+a clean checkout. The ECO stage is now in the chain to GDS; in route-9 it
+mended route-8's last slow pin and its two antenna nets. The pending list
+is empty. The lock was not compared in that checkout, which lies apart from
+the specification's lock; `signoff run --only lock` in this checkout
+compares it. Every figure below is from route-9 unless the table says
+otherwise, and runs/signoff.csv holds its recorded figures. Later commits
+change records, documents, comments, and the name of the congestion
+report of the ECO's antenna rounds; the flow was not run again on them.
 
 **Release 1.0 is commit `7d04c08` (tag `v1.0`), run route-5
 (runs/route_5.rst).** It is not signed off: `make signoff` in a clean
@@ -44,8 +46,9 @@ checkout of that commit ended SIGNOFF FAIL on the clock pin slew at tt
 clock tree stage drives the clk_stor, clk_dac and clk_reg roots through
 repeater chains from their pins and gives spread clusters of a cloned clock
 gate a leaf buffer, global route puts repeaters on the slow wires that
-cross a bank row, and the finish stage keeps net names apart from instance
-names.
+cross a bank row, the ECO stage mends what the extracted wires break, and
+the finish stage keeps net names apart from instance names. No release has
+been cut from route-9.
 
 The RTL is frozen at commit `ff2c941` with `LANES` = 1. The outline was
 derived again with it at 48% utilization and 1.5:1: a core of 3,032.78 x
@@ -56,57 +59,56 @@ report, a review finding or a failing test.
 
 | item | state |
 |---|---|
-| clock pin slew at tt | closed in route-6 (144.37 ps, at most 150) and held in route-7 (143.88 ps) and route-8 (144.26 ps). In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
-| slew at ss | open (signoff/pending, `mudgee_rob:electrical`): 1 pin over 0.5 ns in route-8, `place29344/A` at 0.506 ns, the one load of a `clkbuf_8` that runs round the descriptor macro (15 pins in route-7, 97 in route-6). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns, now also from drivers that stand in a gap (371 in route-8), and repairs the slew after the antenna diodes with a 20% margin |
-| antennas | open (signoff/pending, `mudgee_rob:antenna`), **failed** in route-8: `net39393` (a bank 2 write address, met1 side-area ratio 592.84 against 400) and the Farrow clock leaf `farrow_stage_clock4_4_leaf`, left after detailed route's three antenna rounds; `net39393` already held three diodes, to which repair adds none (GRT-0243), and the router kept its wire |
-| ECO stage | not in the chain to GDS. It now extracts the routed database on every run, puts a repeater beside a macro for each load over the slew limit across it (one, west of the descriptor, for route-8's slow pin), repairs only what breaks a limit (a 25% margin in run eco-5 sized up loads on 1,685 nets and its reroute ended with 12 slow pins where there had been one), and routes anew a net that breaks an antenna rule though it holds a diode. In run eco-7 on route-8's routed database, `net39393` came back from that new route with the same met1 piece, so the stage stopped before its figures after the change (runs/route_8.rst) |
+| clock pin slew at tt | closed in route-6 (144.37 ps, at most 150) and held since (144.27 ps in route-9). In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
+| slew at ss | closed in route-9: 0 pins over 0.5 ns, worst 0.467 ns at the descriptor's `addr1[5]` (1 pin in route-8, 15 in route-7, 97 in route-6). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it (route-8's `place29344/A`) and routes again, with its met1 and met2 guides lifted to met3 and met4, a net that its reroute left over the limit (the DAC port net `dac_sample0[6]`, 0.52 ns after the first round) |
+| antennas | closed in route-9: 0 nets. Route-8 failed on `net39393` (a bank 2 write address whose 131 um met1 guide gave a 107 um met1 piece at a D pin, ratio 592.84 against 400, with its three diodes joined through met4) and on a Farrow clock leaf. In route-9 the ECO stage's antenna round (193 diodes, on the 38 nets that broke a rule after its reroute) ended with none, `net39393` routed again with its long met1 guides lifted to met3 |
+| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid. Runs eco-8 to eco-11 are in runs/route_9.rst: each reroute of the about 1,850 nets with extended points made one new slow wire, and lifting every long guide of them made 135 antenna nets |
 | data-flow placement in the south region | open: unit fences (run place-7) put the reader and fill together but cost 6.6 ns before repair on the one-lane netlist (place-8), so the flow places without them |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
 | surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
 
 ## Targets against results
 
-Bench figures come from signoff's function checks in run route-8, and
-match those of the whole CI command, which passed in a clean clone of
-commit `7114cb1` (later commits change only records and documents). Layout figures come from run route-8: the whole sign-off
-run in `build/signoff/full` (not recorded, since it failed), and the
-project's own checks on the same `final.odb` with its extracted SPEF. Every
+Bench and layout figures come from run route-9: the whole sign-off run in
+`build/signoff/full` of its checkout, recorded in runs/signoff.csv, and
+the project's own checks on the same `final.odb` with its extracted SPEF.
+The whole CI command passed in a clean clone of commit `7f41009`. Every
 figure on a path through the SRAMs rests on their typical-only timing view
 and is an estimate.
 
 | target | limit | result | run |
 |---|---|---|---|
-| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-8 |
-| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-8 |
-| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-8 |
-| two-lane build (`make bench-lanes2`) | every run passes | 12 of 12 | CI |
-| line and branch coverage | at least 90% | 99.57% and 99.29% | CI |
-| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | CI, route-8 |
-| descriptor queue proofs (`make formal-descriptor`) | every task as expected | pass | CI |
-| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-8 |
-| utilization before the tree and repair | 48% within one point | 47.8% | route-8 |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.568, +4.150, +4.689 ns | route-8 |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.267, +0.092, +0.034 ns | route-8 |
-| setup and hold slack, shift, worst | 0 or more | +20.353, +0.034 ns | route-8 |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.339, 1.325 ns | route-8, scripts/check_skew.tcl |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.533, 0.225 ns | route-8 |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.876 and 0.121 ns | route-8 |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.226, +0.117 ns | route-8 |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.016, +0.000 ns | route-8 |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.165, +0.051 ns worst | route-8 |
-| clock pin slew at tt | at most 150 ps | 144.26 ps | route-8 |
-| port skew | at most 0.5 ns | 0.308 ns | route-8 |
-| hold buffers | at most 8% of cell area | 0.13% (90 cells) | route-8, scripts/check_hold_area.tcl |
-| slew at ss | at most 0.5 ns | **1 pin over**, 0.506 ns | route-8 |
-| capacitance and fanout | within the limits | pass | route-8 |
-| routing markers, antennas, global route overflow | 0 | 0, **2 nets**, 0 | route-8 |
-| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-8 |
-| equivalence, gate-level runs, crossings | pass | pass | route-8 |
-| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% (5.95 mV, the worse rail) | route-8 |
-| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.5 mW | route-8 |
-| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-8, scripts/scan_shift.sh |
-| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-8, scripts/reset_xcheck.sh |
-| floorplan and scan rules | every rule | pass | route-8, scripts/check_floorplan.tcl |
+| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-9 |
+| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-9 |
+| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-9 |
+| two-lane build (`make bench-lanes2`) | every run passes | 12 of 12 | CI at `7f41009` |
+| line and branch coverage | at least 90% | 99.57% and 99.29% | route-9 |
+| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | route-9 |
+| descriptor queue proofs (`make formal-descriptor`) | every task as expected | pass | CI at `7f41009` |
+| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-9 |
+| utilization before the tree and repair | 48% within one point | 47.8% | route-8 (the same placement) |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.568, +4.155, +4.692 ns | route-9 |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.270, +0.099, +0.036 ns | route-9 |
+| setup and hold slack, shift, worst | 0 or more | +20.358, +0.036 ns | route-9 |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.346, 1.328 ns | route-9, scripts/check_skew.tcl |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.545, 0.231 ns | route-9 |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.877 and 0.118 ns | route-9 |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.224, +0.116 ns | route-9 |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.014, +0.001 ns | route-9 |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.164, +0.052 ns worst | route-9 |
+| clock pin slew at tt | at most 150 ps | 144.27 ps | route-9 |
+| port skew | at most 0.5 ns (1.5 in shift) | 0.198 ns (0.315 ns in shift) | route-9 |
+| hold buffers | at most 8% of cell area | 0.14% (91 cells) | route-9, scripts/check_hold_area.tcl |
+| slew at ss | at most 0.5 ns | 0 pins over, worst 0.467 ns | route-9 |
+| capacitance and fanout | within the limits | pass | route-9 |
+| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-9 (overflow from route-8's global route) |
+| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-9 |
+| equivalence, gate-level runs, crossings | pass | pass | route-9 |
+| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% (5.95 mV, the worse rail) | route-9 |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.5 mW | route-9 |
+| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-9, scripts/scan_shift.sh |
+| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-9, scripts/reset_xcheck.sh |
+| floorplan and scan rules | every rule | pass | route-9, scripts/check_floorplan.tcl |
 
 ## Using the repository
 
