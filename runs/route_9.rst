@@ -190,11 +190,12 @@ whose global route this run shares.
 Seen after the run
 ------------------
 
-The incremental global route of the ECO's antenna round, called with
-``-allow_congestion`` and no report file, wrote its congestion report to a
-file in the checkout's root named by a single control character. The
-stage now names that report (``reports/congestion_eco_antenna.rpt``); the
-stage was not run again with that change.
+The ECO stage's antenna round left a file in the checkout's root, named by
+a single control character and holding a congestion report. Naming a
+report file for the incremental global route there did not stop it: the
+stage, run again at ``3ea1683`` at 6 threads on route-8's database as a
+check, wrote the file again, and otherwise ended as eco-12 (0 slew pins, 0
+antenna nets, 0 markers). The file's writer is not found yet; it is open.
 
 Open
 ----
