@@ -201,6 +201,11 @@ source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
 legalize_changes $placed
 set repeaters [macro_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
 puts "eco: $repeaters macro repeaters"
+# Repeat what the first round's repair and reroute left slow
+if {$eco_round > 1} {
+    set repeaters [path_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
+    puts "eco: $repeaters path repeaters"
+}
 step_done "macro repeaters"
 
 # Repair slew, setup and hold on the extracted wires

@@ -103,3 +103,97 @@ proc macro_repeaters {master report} {
     }
     return $count
 }
+
+# Repeaters midway along slow wires that a round left
+# Repair sizes and buffers a net by its Steiner estimate, which misses the
+# routed way round a macro corner. In route-11 the descriptor macro's
+# addr1[6], driven by the largest scan flop east of the macro over 226 um
+# of wire round its south-east corner, stayed at 0.52 ns through both
+# rounds. For each load pin over the limit whose driver is no repeater of
+# this session, the step takes the L-shaped way from the driver whose
+# midpoint lies outside every macro, and puts a repeater there for the
+# slow loads of that net.
+proc path_repeaters {master report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round(2.0 * $dbu)}]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "path_repeaters: no master $master" }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo - [$cell getWidth]}] [expr {[$box yMin] - $halo - [$cell getHeight]}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set text [read [open $report]]
+    set slow [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} $text]]
+
+    # Group the slow loads by net
+    set groups {}
+    foreach name $slow {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} { error "path_repeaters: no database pin for $name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+            || [string match eco_*repeater* [[$driver getInst] getName]]} continue
+        if {[llength [get_pins -quiet -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "is_clock==1"]] > 0} continue
+        dict lappend groups [$net getName] [list $pin $iterm $driver]
+    }
+
+    # One repeater for each net, midway along the way that avoids the macros
+    set count 0
+    dict for {name members} $groups {
+        lassign [lindex $members 0] pin iterm driver
+        lassign [$driver getAvgXY] ok dx dy
+        lassign [$iterm getAvgXY] ok lx ly
+        set half [expr {(abs($dx - $lx) + abs($dy - $ly)) / 2.0}]
+        set spot ""
+        foreach first {y x} {
+            if {$first eq "y"} {
+                set run [expr {min($half, abs($dy - $ly))}]
+                set x [expr {$dx + ($lx > $dx ? 1 : -1) * ($half - $run)}]
+                set y [expr {$dy + ($ly > $dy ? 1 : -1) * $run}]
+            } else {
+                set run [expr {min($half, abs($dx - $lx))}]
+                set x [expr {$dx + ($lx > $dx ? 1 : -1) * $run}]
+                set y [expr {$dy + ($ly > $dy ? 1 : -1) * ($half - $run)}]
+            }
+            set inside 0
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 1 }
+            }
+            if {!$inside} {
+                set spot [list $x $y]
+                break
+            }
+        }
+        if {$spot eq ""} {
+            puts "path_repeaters: no spot outside the macros for $name"
+            continue
+        }
+        lassign $spot x y
+        set loads [lmap member $members { lindex $member 0 }]
+        set options [list -load_pins $loads -buffer_cell $master -buffer_name eco_path_repeater \
+            -net_name eco_path_repeater_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+        if {[llength $loads] > 1} {
+            lappend options -net [get_nets -of_objects [get_pins [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
+        }
+        set buffer [insert_buffer {*}$options]
+        set inst [sta::sta_to_db_inst $buffer]
+        puts "path_repeaters: [$inst getName] at ([expr {$x / $dbu}], [expr {$y / $dbu}]) for [llength $loads] loads of $name"
+        incr count
+    }
+    return $count
+}
