@@ -88,6 +88,15 @@ exec env ECO_EXTRACT=1 openroad -threads [ord::thread_count] -no_init -exit [inf
 read_corners routed
 step_done "parasitics"
 
+# List the clock leaves over the pin slew limit at tt
+set leaves_list $spef_folder/clock_leaves.txt
+file delete $leaves_list
+exec env CLOCK_LEAVES=$leaves_list CLOCK_LEAVES_DB=$input \
+    openroad -threads [ord::thread_count] -no_init -exit $::env(PROJECT_ROOT)/flow/clock_leaves.tcl \
+    > $::env(FLOW_BUILD)/7_eco_clock_leaves_$eco_round.log 2>@1
+puts "eco: [lindex [split [exec grep {^clock_leaves:} $::env(FLOW_BUILD)/7_eco_clock_leaves_$eco_round.log] \n] end]"
+step_done "clock leaves"
+
 # Remove fillers
 # Repair and legalization need the free sites, and finish fills again.
 remove_fillers
@@ -199,6 +208,8 @@ proc legalize_changes {placed} {
 # nothing moves.
 source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
 legalize_changes $placed
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+puts "eco: [split_clock_leaves $leaves_list] clock leaves split"
 set repeaters [macro_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
 puts "eco: $repeaters macro repeaters"
 # Repeat what the first round's repair and reroute left slow

@@ -232,7 +232,7 @@ route: $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/reports/congestion.png
 # The stage repairs what the extracted wires break and routes the changed
 # nets again; finish reads its database.
 $(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
-	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/macro_repeaters.tcl \
+	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/macro_repeaters.tcl $(PROJECT_ROOT)/flow/clock_leaves.tcl \
 		$(PROJECT_ROOT)/flow/lift_guides.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/route)
 
 $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco

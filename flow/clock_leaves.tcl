@@ -1,0 +1,117 @@
+# Mudgee-ROB clock leaves over the pin slew limit, for the ECO on the routed design
+#
+# The specification limits the clock pin slew at tt alone, which the ECO
+# session, loaded at ss and ff, does not time. In route-11 two local leaves
+# of the south region, clkbuf_16 cells with 24 registers each, gave 0.152
+# and 0.157 ns at tt on the extracted wires (48 pins over 0.150). A leaf
+# whose register clock pins break the limit is split in two: a second
+# buffer of the same master, driven from the same net, takes the half of
+# its registers on the far side of the median along the longer spread.
+
+# List the nets over the limit, in a session of its own at tt
+# The ECO stage starts this file with CLOCK_LEAVES set to the output list,
+# and the round's input database in CLOCK_LEAVES_DB.
+if {[info exists ::env(CLOCK_LEAVES)]} {
+    set corner tt_025C_1v80
+    set limit 0.150
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+    foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+        read_liberty $::env(MACRO_VIEWS)/$master.lib
+    }
+    read_db $::env(CLOCK_LEAVES_DB)
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    set spef $::env(CLOCK_LEAVES).spef
+    write_spef $spef
+    read_spef $spef
+    set nets {}
+    set pins 0
+    set worst 0.0
+    foreach clock {clk_core clk_stor clk_dac clk_reg} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set slew [expr {[get_property $pin slew_max] * 1.0}]
+            set worst [expr {max($worst, $slew)}]
+            incr pins
+            if {$slew > $limit} {
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    if {$pins == 0} { error "clock_leaves: no register clock pin found" }
+    set nets [lsort -unique $nets]
+    set out [open $::env(CLOCK_LEAVES) w]
+    puts $out [join $nets \n]
+    close $out
+    puts [format "clock_leaves: worst clock pin slew %.3f ns at %s over %d pins, %d nets over %.3f" $worst $corner $pins [llength $nets] $limit]
+    exit
+}
+
+# Split each listed leaf in two
+proc split_clock_leaves {list_file} {
+    set block [ord::get_db_block]
+    set names [lsearch -all -inline -not [split [read [open $list_file]] \n] {}]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "split_clock_leaves: no net $name" }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"
+                      && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} { error "split_clock_leaves: $name has no driver or too few loads" }
+        set buffer [$driver getInst]
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { error "split_clock_leaves: [$buffer getName] has no input net" }
+
+        # Halve the loads at the median of their longer spread
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        lassign [$driver getAvgXY] ok dx dy
+        set low [lrange $loads 0 [expr {$half - 1}]]
+        set high [lrange $loads $half end]
+        set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low { lindex $load $axis }]] / double([llength $low])}]
+        set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high { lindex $load $axis }]] / double([llength $high])}]
+        set driven [expr {$axis == 1 ? $dx : $dy}]
+        set moved [expr {abs($driven - $low_mean) > abs($driven - $high_mean) ? $low : $high}]
+
+        # Place the second buffer at the centre of the loads that it takes
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 1 }]] / double([llength $moved]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 2 }]] / double([llength $moved]))}]
+        set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block ${name}_split]
+        $twin_net setSigType CLOCK
+        foreach iterm [$twin getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $twin_net
+            }
+        }
+        foreach load $moved {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        puts "split_clock_leaves: [$twin getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) takes [llength $moved] of [llength $loads] loads of $name"
+        incr count
+    }
+    return $count
+}
