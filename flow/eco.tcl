@@ -173,6 +173,14 @@ foreach net [$block getNets] {
 puts "eco: [dict size $wires] signal wires set aside"
 step_done "record"
 
+# Split the clock leaves over the pin slew limit
+# The split edits the database directly, which leaves the estimator with
+# invalid nets (EST-0104 in repair), so it goes ahead of the estimate below.
+# The SPEF then still gives a split leaf its whole old wire, which the next
+# extraction corrects.
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+puts "eco: [split_clock_leaves $leaves_list] clock leaves split"
+
 # Time the extracted wires, and estimate the nets that repair changes
 # The SPEF stays on every net that repair leaves alone. Reading it marks the
 # parasitics as extracted, so the source is set back to placement, and the
@@ -208,8 +216,6 @@ proc legalize_changes {placed} {
 # nothing moves.
 source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
 legalize_changes $placed
-source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
-puts "eco: [split_clock_leaves $leaves_list] clock leaves split"
 set repeaters [macro_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
 puts "eco: $repeaters macro repeaters"
 # Repeat what the first round's repair and reroute left slow
