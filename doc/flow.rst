@@ -434,7 +434,13 @@ For each load over the slew limit whose driver lies on the other side of a
 macro, within the macro's span, it puts a ``buf_8`` (``eco_repeater_N``)
 beside the macro on the shorter way round, at the point that halves it
 (``flow/macro_repeaters.tcl``): repair would put its buffer on the straight
-line over the macro. Slew and capacitance are then repaired with no margin,
+line over the macro. In a second round, each load that is still over the
+limit gets a ``buf_8`` (``eco_path_repeater_N``) midway along the L-shaped
+way from its driver, on the side that keeps clear of the macros: in run
+route-11 the descriptor macro's ``addr1[6]``, driven by a ``sedfxtp_4``
+east of the macro over 226 um of wire round its south-east corner, stayed
+at 0.52 ns through a first round's repair and reroute. Slew and
+capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,

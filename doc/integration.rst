@@ -9,50 +9,59 @@ inside the block ties the two together. The ports and registers are specified in
 specification, and the timing and floorplan behind the figures here in the
 specification.
 
-The build that is handed off has one interpolator lane and serves the
-instrument's 61.44 MSps grade. It is release 1.1, commit ``0a0cd37``, built
-and signed off in run route-10 with one ``make signoff`` from an empty build
-folder at 8 threads. Figures on this page come from that run unless a figure
-names another. Run route-9, signed off before it, differs by a few
-picoseconds. Release 1.0, commit ``7d04c08``, is run route-5, with the same
-outline and pins.
-
-The two-lane derivative for the 122.88 MSps grade, ``mudgee_rob_lanes2``, is
-a separate design with its own views, described under Two grades. It has not
-been built to views yet, and no figure on this page is from it.
+Two designs are described here, both from release 1.2. The one-lane block
+``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its release 1.2
+build is run route-11. The two-lane derivative ``mudgee_rob_lanes2`` serves
+the 122.88 MSps grade and was signed off in run lanes2-2, with ``make
+signoff-lanes2`` in a clean checkout on the flow content of ``0b4d89f``.
+Route-11's final database of the same content failed the clock pin slew at
+tt (156.54 ps, at most 150), and the ECO stage that mends it had not been
+run to sign-off when this page was written, so the one-lane figures here
+are those of that database and will move by a few picoseconds. Release
+1.1, commit ``0a0cd37`` (run route-10), stays the signed-off one-lane block
+until then. It has the same outline and pins but other scan chains, and
+runs/route_10.rst gives its figures. Figures on this page come from
+route-11 and lanes2-2 unless a figure names another.
 
 Outline and pins
 ----------------
 
-The die is 3,053.02 x 2,042.72 um, and the core inside it runs from
-(10.12, 10.88) to (3,042.90, 2,031.84) um. No pin lies on the north edge.
-Signal pins are 0.3 x 0.8 um, on met3 on the west and east edges and on
-met2 on the south edge. Each bus runs in bit order with bit 0 first, from
-south to north on the west and east edges and from west to east on the
-south edge. Positions are pin centres in um, from the lower left corner of
-the die, as read from ``final.odb`` of run route-10.
+The one-lane die is 3,053.02 x 2,042.72 um, and its core runs from
+(10.12, 10.88) to (3,042.90, 2,031.84) um. The derivative's die is
+3,118.80 x 2,086.24 um, with its core from (10.12, 10.88) to (3,108.68,
+2,075.36) um. No pin lies on the north edge. Signal pins are 0.3 x 0.8 um,
+on met3 on the west and east edges and on met2 on the south edge. Each bus
+runs in bit order with bit 0 first, from south to north on the west and
+east edges and from west to east on the south edge. Positions are pin
+centres in um, from the lower left corner of the die, as read from
+``final.odb`` of runs route-11 and lanes2-2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 50 32
+   :widths: 10 8 40 21 21
 
    * - edge
      - layer
      - pins, in order
-     - position
+     - position, ``mudgee_rob``
+     - position, ``mudgee_rob_lanes2``
    * - west
      - met3
      - ``stor_tdata[63:0]``, ``stor_tvalid``, ``clk_stor``, ``rst_stor_n``,
        ``stor_tlast``, ``stor_tready``
      - y from 396.1 to 581.1, ``clk_stor`` at 572.9
+     - y from 417.9 to 602.8, ``clk_stor`` at 594.7
    * - east
      - met3
      - ``dac_sample0[31:0]``, ``dac_valid``, ``clk_dac``, ``rst_dac_n``,
        ``dac_sample1[31:0]``
      - y from 398.8 to 578.3, ``clk_dac`` at 488.6
+     - y from 420.6 to 600.1, ``clk_dac`` at 510.3
    * - south, west end
      - met2
-     - ``scan_in[5]``, ``scan_out[5]``
+     - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``
+       (one lane); ``scan_in[5]``, ``scan_out[5]`` (two lanes)
+     - x 160.3 to 168.6
      - x 160.3 and 163.1
    * - south, middle
      - met2
@@ -60,14 +69,17 @@ the die, as read from ``final.odb`` of run route-10.
        ``reg_addr[7:0]``, ``reg_we``, ``reg_req``, ``clk_reg``,
        ``rst_reg_n``, ``reg_ack``, ``reg_rdata[31:0]``, ``clk_core``,
        ``rst_core_n``, ``ctl_start``, ``ctl_status[7:0]``, ``scan_en``,
-       ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]`` for chains 0
-       to 4
-     - x from 1,303.0 to 1,592.8, ``clk_reg`` at 1,424.4, ``clk_core`` at
+       ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]`` for the
+       clk_core chains (0 to 3, or 0 to 4 with two lanes)
+     - x from 1,303.0 to 1,587.2, ``clk_reg`` at 1,424.4, ``clk_core`` at
        1,526.5
+     - x from 1,335.6 to 1,625.4, ``clk_reg`` at 1,457.0, ``clk_core`` at
+       1,559.2
    * - south, east end
      - met2
      - ``scan_in[6]``, ``scan_out[6]``
      - x 2,892.7 and 2,895.5
+     - x 2,958.5 and 2,961.2
 
 ``dac_sample1`` is held at 0 in the one-lane build, and its pins stay in the
 outline for the two-lane derivative.
@@ -84,39 +96,47 @@ every path between them inside the block is a bounded crossing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 12 20 30
+   :widths: 12 24 10 18 18 18
 
    * - clock port
      - source
      - period (ns)
      - entry
-     - insertion delay and skew at ss, ff (run route-10)
+     - insertion delay and skew at ss, ff, ``mudgee_rob`` (run route-11)
+     - the same, ``mudgee_rob_lanes2`` (run lanes2-2)
    * - ``clk_core``
      - the instrument clock generator
      - 12.698
-     - south, met2, x 1,526.5
-     - 3.346 and 0.541 ns, 1.330 and 0.230 ns
+     - south, met2
+     - 3.394 and 0.455 ns, 1.342 and 0.190 ns
+     - 3.434 and 0.508 ns, 1.354 and 0.223 ns
    * - ``clk_stor``
      - the storage interface
      - 13.333
-     - west, met3, y 572.9
-     - 1.877 and 0.118 ns, 0.730 and 0.044 ns
+     - west, met3
+     - 1.852 and 0.078 ns, 0.726 and 0.036 ns
+     - 1.816 and 0.085 ns, 0.709 and 0.032 ns
    * - ``clk_dac``
      - the DAC interface
      - 16.276
-     - east, met3, y 488.6
-     - 1.394 and 0.012 ns, 0.550 and 0.006 ns
+     - east, met3
+     - 1.229 and 0.015 ns, 0.488 and 0.008 ns
+     - 1.278 and 0.068 ns, 0.505 and 0.029 ns
    * - ``clk_reg``
      - the register bus
      - 40.0
-     - south, met2, x 1,424.4
-     - 1.302 and 0.028 ns, 0.509 and 0.012 ns
+     - south, met2
+     - 1.312 and 0.030 ns, 0.513 and 0.012 ns
+     - 1.075 and 0.019 ns, 0.415 and 0.010 ns
 
 The targets are at most 3.5 ns of insertion delay on every clock, and at
 most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others, and
-run route-10 meets them at ss and ff. The clock pin slew at tt was 144.09 ps
-against at most 150 ps. The clk_stor, clk_dac and clk_reg ports each drive
-a chain of clock inverters from beside the pin to the root of their tree.
+both designs meet them at ss and ff. The clk_core insertion delay includes
+the scheduled offsets of the macro clocks. The clock pin slew at tt was
+156.54 ps for one lane in route-11, which fails, and 142.97 ps for two,
+against at most 150 ps.
+The clk_stor, clk_dac and clk_reg ports each drive a chain of clock
+inverters from beside the pin to the root of their tree.
 The Liberty views include the insertion delay of each clock.
 
 In scan shift mode your clock controller drives all four clock ports from
@@ -317,31 +337,31 @@ no test patterns are provided.
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - domain
-     - length in run route-10 (flops)
-   * - 0 to 4
-     - clk_core
-     - 911 for chains 0 and 1, 910 for the others
+   * - chain
+     - ``mudgee_rob`` (run route-11)
+     - ``mudgee_rob_lanes2`` (run lanes2-2)
+   * - 0 to 3
+     - clk_core, 1,138 flops each
+     - clk_core, 1,178 flops in chain 0 and 1,177 in the others
+   * - 4
+     - clk_stor, 600 flops
+     - clk_core, 1,177 flops
    * - 5
-     - clk_stor
-     - 1,200
+     - clk_stor, 600 flops
+     - clk_stor, 1,200 flops
    * - 6
-     - clk_dac
-     - 71
+     - clk_dac, 71 flops
+     - clk_dac, 103 flops
    * - 7
-     - clk_reg
-     - 122
+     - clk_reg, 122 flops
+     - clk_reg, 122 flops
 
 ``reports/scan_chains.txt`` beside the database lists every chain's flops in
-shift order.
-
-Note that these chains keep the allotment of the first freeze. From the
-release that carries the two-lane derivative, the one-lane block will have
-four clk_core chains of 1,138 flops on ``scan_in[3:0]`` and two clk_stor
-chains of 600 flops on ``scan_in[5:4]``, so chain 4 moves to clk_stor and
-its functional budget to 2.667 ns. The derivative has five clk_core chains and one clk_stor
-chain. The specification, Scan and clock gating, gives both allotments.
+shift order. The specification, Scan and clock gating, gives both
+allotments. Note that release 1.1 had five clk_core chains of 910 or 911
+flops and one clk_stor chain of 1,200, so a test program written for it
+must be changed for chains 4 and 5, whose ports moved to the west end of
+the south edge, and chain 4's functional budget is now clk_stor's.
 
 Power
 -----
@@ -350,10 +370,13 @@ The block has one supply pair, ``VDD`` at 1.8 V and ``VSS``. Every standard
 cell and every SRAM (``vccd1`` and ``vssd1``) connects to them. Rails on
 met1 follow the rows, met4 straps of 1.6 um run north to south every
 27.14 um, and met5 straps of 1.6 um run west to east every 27.2 um on each
-net. The met5 straps are the block's supply pins: 74 on VDD and 74 on VSS,
-alternating 13.6 um apart from y = 24.48 to 2,023.68 um (strap centres),
-each running the whole width of the core. ``signoff/power_sources.toml``
-lists both ends of every strap.
+net. The met5 straps are the block's supply pins, alternating 13.6 um
+apart (strap centres) and each running the whole width of the core. The
+one-lane block has 74 on VDD and 74 on VSS, from y = 24.48 to 2,023.68 um,
+and the derivative 75 on VDD and 76 on VSS, from y = 24.48 to 2,064.48 um.
+``signoff/power_sources.toml`` and
+``signoff/mudgee_rob_lanes2.power_sources.toml`` list both ends of every
+strap.
 
 met5 is the top metal, so your grid meets the block's only at the two ends
 of each strap, at the west and east edges of the core. Bring VDD and VSS to
@@ -368,9 +391,11 @@ must be allowed to reach the strap ends through it.
    * - figure
      - result
    * - power on the workload run, tt, with 4 mW for each SRAM
-     - 134.5 mW for one instance (run route-10)
-   * - static IR drop, VDD and VSS, at that power
-     - 0.33% (5.92 mV) and 0.33% (5.95 mV), at most 3% (run route-10)
+     - 134.5 mW for one ``mudgee_rob`` (run route-10), 159.0 mW for one
+       ``mudgee_rob_lanes2`` (run lanes2-2)
+   * - static IR drop, the worse rail, at that power
+     - 0.33% (5.95 mV) for ``mudgee_rob`` (run route-10), 0.39% (7.05 mV) for
+       ``mudgee_rob_lanes2``, at most 3%
 
 The 3% is the block's own share of the chip's drop budget. Your grid's drop
 up to the strap ends comes on top of it and must fit in the rest of the
@@ -469,6 +494,15 @@ configuration, build folder and targets.
    * - flow stages
      - ``make synth`` to ``make views``
      - the same targets with ``-lanes2``
+   * - die
+     - 3,053.02 x 2,042.72 um
+     - 3,118.80 x 2,086.24 um
+   * - view and cell name
+     - ``mudgee_rob``
+     - ``mudgee_rob_lanes2``
+   * - release 1.2 run
+     - route-11
+     - lanes2-2
 
 Both grades have the same ports, clocks and port budgets. The outline of the
 derivative is derived from its own netlist and is given in the
@@ -481,9 +515,9 @@ outside the block as ``dac_sample0``, and you must connect it.
 Open items
 ----------
 
-Run route-10, release 1.1, is signed off (SIGNOFF PASS, with an empty
-pending list) from an empty build folder, and so is the earlier run
-route-9. Release 1.0 is not. The README lists what is open with the run and
-commit of each figure. The layout figures on this page are from run
-route-10, on the one-lane build. The derivative has not been built or
-signed off yet.
+The derivative is signed off (run lanes2-2, SIGNOFF PASS with an empty
+pending list, and every project check passed). The one-lane build of
+release 1.2 is not yet: see the README, which lists what is open with the
+run and commit of each figure. The release bars (``--release``) have not
+been run for release 1.2. The layout figures on this page are from runs
+route-11 and lanes2-2.

@@ -43,56 +43,88 @@ The skew check writes each group's achieved latency and offset, and the
 capture rule's margin at each macro, to ``reports/skew_table_CORNER.tsv``
 beside the database when ``make skew-check-final`` runs it on ``final.odb``
 with the extracted SPEF of that corner. The tables below are copies of those
-files from run route-10, the build of release 1.1. The first line of each
-names the generator, the corner, the database and the SPEF that it read. A
-latency is the mean late arrival of a group's pins, and the capture rows give
-the latest capture register arrival of each macro (latency) and its margin.
+files from the two builds of release 1.2, run route-11 (``mudgee_rob``, its
+final database at ``0b4d89f``, before the ECO stage split two clock leaves)
+and run lanes2-2 (``mudgee_rob_lanes2``). The first line of each names the
+generator, the corner, the database and the SPEF that it read. A latency is
+the mean late arrival of a group's pins, and the capture rows give the
+latest capture register arrival of each macro (latency) and its margin. The
+macro clock pins are timed with the SRAMs' typical-only view, so the
+offsets and margins are estimates.
 
-.. csv-table:: Achieved at ss (run route-10)
-   :file: ../runs/route_10_skew_table_ss.tsv
+.. csv-table:: Achieved at ss, one lane (run route-11)
+   :file: ../runs/route_11_skew_table_ss.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ff (run route-10)
-   :file: ../runs/route_10_skew_table_ff.tsv
+.. csv-table:: Achieved at ff, one lane (run route-11)
+   :file: ../runs/route_11_skew_table_ff.tsv
    :delim: tab
    :header-rows: 2
 
-In run route-10 the nominal latency of the ordinary clk_core registers was
-2.904 ns at ss and 1.134 ns at ff, and both groups met their schedule at
-both corners.
+.. csv-table:: Achieved at ss, two lanes (run lanes2-2)
+   :file: ../runs/lanes2_2_skew_table_ss.tsv
+   :delim: tab
+   :header-rows: 2
+
+.. csv-table:: Achieved at ff, two lanes (run lanes2-2)
+   :file: ../runs/lanes2_2_skew_table_ff.tsv
+   :delim: tab
+   :header-rows: 2
+
+The nominal latency of the ordinary clk_core registers was 2.891 ns at ss
+and 1.132 ns at ff in route-11, and 2.940 and 1.141 ns in lanes2-2. Both
+groups met their schedule at both corners in both designs.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run route-10
-     - ss
-     - ff
+   * - figure
+     - route-11, ss
+     - route-11, ff
+     - lanes2-2, ss
+     - lanes2-2, ff
      - limit
    * - ``sram_read`` offset
-     - +0.227 ns
-     - +0.117 ns
+     - +0.304 ns
+     - +0.129 ns
+     - +0.275 ns
+     - +0.122 ns
      - +0.2 ns within 0.25
    * - ``sram_write`` offset
-     - -0.013 ns
-     - +0.001 ns
+     - -0.095 ns
+     - -0.032 ns
+     - -0.075 ns
+     - -0.012 ns
      - 0 within 0.25
    * - clk_core insertion delay, offsets included
-     - 3.346 ns
-     - 1.330 ns
+     - 3.394 ns
+     - 1.342 ns
+     - 3.434 ns
+     - 1.354 ns
      - at most 3.5 ns
    * - clk_core unscheduled skew
-     - 0.541 ns
-     - 0.230 ns
+     - 0.455 ns
+     - 0.190 ns
+     - 0.508 ns
+     - 0.223 ns
      - at most 0.7 ns
+   * - worst capture margin
+     - +0.127 ns
+     - +0.048 ns
+     - +0.124 ns
+     - +0.017 ns
+     - 0 or more
 
-Route-10 built its clock trees anew from an empty build folder. Its figures
-differ from those of run route-9, the earlier signed-off build, by at most
-0.006 ns (3.346 ns and 0.545 ns at ss in route-9). The capture gates hang on
-capture taps of their own beside each channel tap (run cts-25), which took
-the read clocks 0.13 ns earlier than in run route-3, where the insertion
-delay at ss was 3.531 ns. Route-5, the release 1.0 build, read 3.343 ns and
-0.538 ns at ss.
+The read clocks are the latest sinks of the tree in both designs, and they
+set the insertion delay. The capture rule holds each read clock about
+0.4 ns at ss above its capture registers, whose clock gates hang on capture
+taps of their own beside each channel tap, so the ``sram_read`` offset
+ends above its schedule of +0.2 ns at ss. Two trials of run cts-4 that
+moved the capture registers earlier, or dropped short last trunk hops, did
+not lower it. Release 1.1 (run route-10, the earlier tree stage) read
+3.346 ns of insertion delay and 0.541 ns of skew at ss at one lane, and
+run lanes2-1, the derivative's build on that stage, 4.575 and 1.026 ns.
 
 Capture rule
 ------------
@@ -104,12 +136,17 @@ latest clock arrival at its capture registers, their hold time and the
 0.05 ns hold uncertainty. The skew check gives the worst register of each
 macro at each corner, in the capture rows of the tables above.
 
-Every macro met the rule at both corners in run route-10. The smallest
-margins were +0.164 ns at ss (``banks/bank[4]``) and +0.052 ns at ff
-(``descriptor``). The rule binds at ff, because the derates part the early
-read clock from the late capture clock there by about 0.13 ns.
+Every macro met the rule at both corners in both designs. The smallest
+margins were +0.127 ns at ss and +0.048 ns at ff (``banks/bank[2]`` and
+``banks/bank[3]``) in run route-11, and +0.124 ns at ss (``banks/bank[2]``)
+and +0.017 ns at ff (``descriptor``) in run lanes2-2. The rule binds at ff,
+because the derates part the early read clock from the late capture clock
+there by about 0.13 ns.
 
-The clock pin slew at tt was 144.09 ps in run route-10, against at most
-150 ps, and has stayed below the limit since run route-6. In route-5 it was
-151 ps, on the two registers of one cloned Farrow clock gate that drove them
-without a leaf buffer, about 240 um apart. Such clusters now take one.
+The clock pin slew at tt was 142.97 ps in run lanes2-2, against at most
+150 ps. In run route-11 at ``0b4d89f`` it was 156.54 ps, on two local leaves
+of the south region that the tree stage gave 24 registers each, and the ECO
+stage now splits such a leaf (runs/route_11.rst). Route-10 read 144.09 ps.
+In route-5 it was 151 ps, on the two registers of one cloned Farrow clock
+gate that drove them without a leaf buffer, about 240 um apart. Such
+clusters now take one.

@@ -1,80 +1,131 @@
-Run route-11: the one-lane block on the new clock tree stage
-============================================================
+Run route-11: release 1.2 of the one-lane block
+===============================================
 
-Route-11 is the one-lane block's build for the release that carries the
-derivative. It runs in a clean checkout with an empty build folder. It reached the
-ECO stage, which stopped on a placement check, and finish, views and
-sign-off did not run.
+Route-11 is the one-lane block's build for release 1.2, the release that
+carries both designs. Its final database at ``0b4d89f`` failed one sign-off
+item, the clock pin slew at tt: 156.54 ps at
+``window_manager/state[26]$_DFFE_PN0P_/CLK`` against at most 150, on 48 of
+5,945 register clock pins. Every other check that ran passed. The ECO
+stage now splits such clock leaves (``dffd38d``, ``77eea9d``), and the
+build was started again from the ECO stage at ``77eea9d``; it had not ended
+when this record was written.
 
 How it ran
 ----------
 
-- Synthesis to placement at 1057958, 8 threads. The scan stitch destroys
-  its spare tie cells in name order from this commit on.
-- The tree and global route at 8184787 (the first kept tree of run cts-4),
-  6 threads. Five clk_core nets broke the slew limit at ss on the global
-  routes (105 pins): four channel taps with 19 to 28 loads over 1.2 to
-  1.3 mm of wire, and a south hub that drove ten chains. The stage was
-  changed for both (1e0516a), and the checkout moved to eddcf17.
-- The tree and global route again, 6 threads. The stamps redid these two
-  stages alone, since no input of placement had changed.
-- Detailed route, the ECO stage and what follows at 6b53794, 7 threads.
-  The ECO stage ended its antenna rounds with 0 markers and 0 antenna nets,
-  but ``check_placement`` stopped it (DPL-0033): a diode abutted a tie
-  cell (``banks/bank[2].macro/macro_60``), whose padding the legalizer
-  does not keep while the tie cell is locked. Taking the diode for one of
-  the ECO's own, e789689 gives each new diode a site of padding of its own,
-  and a trial on the failed database moved the diode one site with the
-  check passing. The ECO stage
-  then started again at e789689, at 7 threads, and stopped again on the
-  same tie cell after two clean antenna rounds: the diode
-  (``ANTENNA_1990``, abutting ``banks/bank[2].macro/macro_60``) is already
-  in ``6_2_route.odb``, placed by the detailed route stage's own antenna
-  repair, which legalizes nothing. The ECO stage's new diodes are not the
-  cause. The detailed route stage now legalizes the diodes of each
-  antenna round with a site of padding each (bbaf2b8). The block was tried
-  on this routed database with that diode taken as new, and it moved one
-  site with the check passing; no detailed route has run with it.
+The checkout was made with an empty build folder at ``1057958`` and moved
+forward with ``git pull`` as the stages were changed. A stage is redone
+when the content of its inputs changes, so every stage that did not run
+again at a later commit has the inputs of ``77eea9d``.
+
+- Synthesis to placement at ``1057958``, 8 threads.
+- The tree and global route at ``eddcf17``, 6 threads (the first pass at
+  ``8184787`` is described in runs/cts_4.rst).
+- Detailed route at ``6b53794``, 7 threads, and the ECO stage at
+  ``6b53794`` and at ``e789689``. Both ECO passes stopped on
+  ``check_placement`` (DPL-0033): the detailed route stage's own antenna
+  repair had put a diode (``ANTENNA_1990``) against the tie cell
+  ``banks/bank[2].macro/macro_60``, and that stage legalized nothing.
+- Detailed route again at ``93b7692``, 7 threads. The stage's antenna rounds now
+  legalize their diodes with a site of padding each (``bbaf2b8``), and the
+  three rounds placed 203, 14 and 4 diodes with ``check_placement``
+  passing. The stage ended with 0 markers after 37 minutes of routing and
+  one net that still broke an antenna rule, which the ECO stage mends.
+- The ECO stage at ``93b7692``, 7 threads. Its first round ended with every
+  figure clean but one pin over the slew limit at ss,
+  ``descriptor/macro/macro/addr1[6]`` at 0.52 ns, and the second round left
+  it. The net is driven by ``descriptor/read_address_q[6]``, a
+  ``sedfxtp_4`` (the largest scan flop) east of the descriptor macro, and
+  its routed wire runs 226 um round the macro's south-east corner to the
+  pin on the macro's south edge, with 0.057 pF of wire. The flop gives
+  0.39 ns at its output, and repair, which judges the net by its Steiner
+  estimate, left it alone in both rounds. The finish stage and the views
+  ran, and the sign-off run was stopped.
+- The ECO stage at ``0b4d89f``, 7 threads. From its second round on, the
+  stage puts a repeater midway along the L-shaped way from the driver to
+  each load still over the limit, on the side that keeps clear of the
+  macros. The first round repeated the earlier one figure for figure (43
+  and then 1 antenna nets, setup +0.478 ns at ss, hold +0.045 ns at ff).
+  The second round placed ``descriptor/macro/eco_path_repeater43704`` at
+  (825.24, 146.38) um, and ended with every figure clean.
+- Finish and views at ``0b4d89f``, and ``make signoff`` at ``1ceb8a9``
+  (``0b4d89f`` with the pending list emptied), 7 threads. The sign-off run
+  failed ``clocks`` on the clock pin slew at tt, in the functional and the
+  shift mode, and was stopped before DRC, goals, faults and record had
+  ended. Lock, size, design, structure, equivalence, crossings, antenna,
+  bench, placement, grid, coverage, parasitics, electrical (0 pins over the
+  slew limit at ss), slack, corners, power, macros, gate-level runs,
+  constraints, SDC, exceptions, routing, IR drop, mutants, RTL and LVS
+  passed. The project's skew check at tt gave the same miss (0.157 ns).
+- The cause: two local leaves of the south region,
+  ``clk_core_south_1_2_2_leaf_0`` and ``clk_core_south_1_2_2_leaf_2``,
+  ``clkbuf_16`` cells that the tree stage gave 24 registers each (its rule
+  is 24 registers within 180 um), reach 0.152 and 0.157 ns at tt with 0.077
+  and 0.075 pF of routed wire. The ECO stage now times its input at tt in
+  a session of its own, with the kit's nominal RC rules, and splits each
+  leaf whose register clock pins break the limit: a second ``clkbuf_16``,
+  driven from the same net, takes the 12 registers on the far side of the
+  median. On the routed database it listed these two leaves, and the split
+  legalized with ``check_placement`` passing. Done after the stage's first
+  estimate, the database edits stopped repair (EST-0104), so the split
+  comes before it (``77eea9d``).
+- The ECO stage, finish, views and ``make signoff`` again at ``77eea9d``,
+  7 threads: not ended when this record was written.
 
 Figures
 -------
 
-At ss unless marked. The tree figures are the skew check's on
-``5_cts.odb`` with placement estimates, and the routed ones on
-``6_2_route.odb`` with the SPEF that the ECO stage extracted from it
-before any change. The macro pins use the SRAMs' typical-only view, so the
-offsets and the capture margins are estimates.
+The routed figures are the ECO stage's own, on ``6_2_route.odb`` and
+``7_eco.odb`` with the SPEF that it extracted. The final figures are the
+skew check's on ``final.odb`` with the views' SPEF. The
+macro pins use the SRAMs' typical-only view, so the offsets and the capture
+margins are estimates.
 
-==========================================  ================  ================  ================
-figure                                      route-10 final    route-11 tree     route-11 routed
-==========================================  ================  ================  ================
-clk_core insertion, ss / ff (ns)            3.346 / 1.330     3.416 / 1.331     3.380 / 1.336
-unscheduled skew, ss / ff (ns)              0.541 / 0.230     0.441 / 0.205     0.464 / 0.191
-``sram_read`` offset, ss / ff (ns)          +0.227 / +0.117   +0.295 / +0.111   +0.301 / +0.128
-``sram_write`` offset, ss / ff (ns)         -0.013 / +0.001   -0.087 / -0.037   -0.100 / -0.034
-worst capture margin, ss / ff (ns)          +0.164 / +0.052   +0.127 / +0.050   +0.126 / +0.047
-==========================================  ================  ================  ================
+==========================================  ================  ================  ====================
+figure                                      route-10 final    route-11 tree     route-11 at 0b4d89f
+==========================================  ================  ================  ====================
+clk_core insertion, ss / ff (ns)            3.346 / 1.330     3.416 / 1.331     3.394 / 1.342
+unscheduled skew, ss / ff (ns)              0.541 / 0.230     0.441 / 0.205     0.455 / 0.190
+``sram_read`` offset, ss / ff (ns)          +0.227 / +0.117   +0.295 / +0.111   +0.304 / +0.129
+``sram_write`` offset, ss / ff (ns)         -0.013 / +0.001   -0.087 / -0.037   -0.095 / -0.032
+worst capture margin, ss / ff (ns)          +0.164 / +0.052   +0.127 / +0.050   +0.127 / +0.048
+==========================================  ================  ================  ====================
 
-=================================  ============  ============
-stage figure                       route-10      route-11
-=================================  ============  ============
-setup after the tree               -0.067        -0.175
-setup on the global routes         -0.393        -0.379
-hold at ff on the global routes    +0.052        +0.048
-slew pins on the global routes     0             0
-routed setup, extracted            not read      +0.478
-routed hold at ff, extracted       not read      +0.014
-slow pins at ss, extracted         not read      1
-detailed route markers, antennas   0, 0          0, 0
-=================================  ============  ============
+=================================  ================  ================
+stage figure                       route-10          route-11
+=================================  ================  ================
+setup after the tree               -0.067            -0.175
+setup on the global routes         -0.393            -0.379
+hold at ff on the global routes    +0.052            +0.048
+slew pins on the global routes     0                 0
+routed setup, extracted            not read          +0.479
+routed hold at ff, extracted       not read          +0.014
+slow pins at ss, routed            not read          1
+after the ECO: setup / hold        not read          +0.478 / +0.045
+after the ECO: slow pins at ss     0                 0
+=================================  ================  ================
 
 The riser from the port to the read channel ran straight north through its
 gap on the global routes (guides at x 1,559 to 1,573 um), as in route-10.
 
-Not run
--------
+``runs/route_11_skew_table_ss.tsv`` and ``runs/route_11_skew_table_ff.tsv``
+are the tables of scripts/check_skew.tcl on the final database at
+``0b4d89f``, before the leaf split, run by hand with the settings of
+``make skew-check-final`` while the sign-off ran (the target itself did not
+run, since the sign-off run was stopped). ``runs/route_11_routed.png`` is drawn from
+this run's ``final.def``, ``runs/route_11_congestion.png`` from its
+``6_1_grt.odb``. The one-lane rows of ``runs/signoff.csv`` are still
+route-10's, since no sign-off run of route-11 has ended.
 
-ECO (stopped twice on DPL-0033, above), finish, views, sign-off and the
-project's checks on ``final.odb``. The build folder keeps every stage
-database, and ``make signoff THREADS=7`` in the same checkout, moved to
-bbaf2b8 or later, goes on from detailed route.
+.. image:: route_11_routed.png
+
+.. image:: route_11_congestion.png
+
+Not checked
+-----------
+
+The build did not start from an empty folder at its final commit: the
+stages ran at the commits above, and the stamps kept what had not changed.
+No second build of one commit was run, so the run's repeatability from
+placement on rests on runs/repeat_1.rst and on the ECO's first round,
+which repeated.

@@ -13,7 +13,7 @@ asynchronous clocks (core 78.75 MHz, storage 75 MHz, DAC 61.44 MHz, register
 port 25 MHz) and nine SRAM macros. The instrument carries two engines, one
 per channel.
 
-![Routed design of run route-10: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/routed.png)
+![Routed design of run route-11, the one-lane build of release 1.2: eight banks in two rows along the north edge with the read channel between them, the descriptor macro and the logic in the south region](runs/route_11_routed.png)
 
 The interface specification (doc/interface.rst) gives everything seen at the
 ports and registers, the specification (doc/specification.rst) the plan,
@@ -30,22 +30,25 @@ block `mudgee_rob` and the two-lane derivative `mudgee_rob_lanes2` for the
 the bench, and each design has its own configuration, build folder and
 targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 
-**Neither design is signed off at this commit.** Release 1.2, both designs
-from one commit, is in progress. The derivative's clk_core tree missed its
-limits in run lanes2-1 because of its trunk, one crowded tap and the tree
-builder's depth (run tree-1, runs/tree_1.rst), and the clock tree stage was
-rebuilt at those causes for both designs (run cts-4, runs/cts_4.rst). Its
-release builds have not ended: route-11 (one lane, runs/route_11.rst) was
-routed clean, and its ECO stage stopped on a placement check, since the
-detailed route stage's antenna repair put a diode against a tie cell. That
-stage now legalizes its diodes (tried on the routed database, not yet in a
-whole run). Lanes2-2 (two lanes, runs/lanes2_2.rst) finished global route. On the tree databases
-clk_core insertion at ss is 3.416 ns at one lane and 3.420 ns at two (4.301
-in lanes2-1), unscheduled skew 0.441 and 0.432 ns (0.884), and both offsets
-and the capture rule pass at ss and ff. On route-11's routed database with
-extracted wires, insertion is 3.380 ns and skew 0.464 ns at ss. Neither
-build had a clock pin over the slew limit on its global routes (114 in
-lanes2-1). Release 1.1 (`0a0cd37`) stays the signed-off one-lane block.
+**Release 1.2, both designs from one commit, is not finished.** The
+derivative is signed off on the flow content of `0b4d89f`: `make
+signoff-lanes2` in a clean checkout of `1ceb8a9` (that content with an
+empty pending list) ended SIGNOFF PASS for mudgee_rob_lanes2, and every
+project check passed (run lanes2-2, runs/lanes2_2.rst). The one-lane build
+of the same content (run route-11, runs/route_11.rst) failed one sign-off
+item, the clock pin slew at tt (156.54 ps against at most 150, on 48
+registers of two south clock leaves), with every other check that ran
+passing. The ECO stage now splits such leaves (`77eea9d`), and both builds
+were started again from the ECO stage at `77eea9d`; neither had ended at
+this commit, and the release bars (`--release`) have not run. Release 1.1
+(`0a0cd37`) stays the signed-off one-lane block.
+
+The derivative's clk_core tree missed its limits in run lanes2-1 because of
+its trunk, one crowded tap and the tree builder's depth (run tree-1,
+runs/tree_1.rst). The clock tree stage was rebuilt at those causes for both
+designs (run cts-4, runs/cts_4.rst): on the final databases clk_core
+insertion at ss is 3.394 ns at one lane and 3.434 ns at two (4.575 in
+lanes2-1), and unscheduled skew 0.455 and 0.508 ns (1.026).
 
 ### mudgee_rob, one lane
 
@@ -57,13 +60,23 @@ about 4 hours 20 minutes (runs/route_10.rst). The release bars were run in
 route-10's own build folder at `ca87360` with the lock in place:
 `signoff run signoff/mudgee_rob.toml --release` ended SIGNOFF PASS (30
 passed; frozen, rebuilt, levels and faults not applicable), the record
-check among them (`excepted_endpoints` 38,632 as recorded). Every one-lane
-figure below is from route-10.
+check among them (`excepted_endpoints` 38,632 as recorded). The one-lane
+rows of runs/signoff.csv are still route-10's. A metal-only ECO of release
+1.1 starts from route-10's own databases, since its tree came from a
+register order that no later build repeats (runs/repeat_1.rst).
 
-Since the release, the work on the derivative changed these inputs of the
-one-lane stages, so the one-lane block is not signed off at this commit and
-its `make signoff` runs again in the release that carries the derivative
-(not run here):
+**Run route-11 is release 1.2's one-lane build, not signed off at this
+commit.** Its final database at `0b4d89f` met every project check at ss and
+ff (clk_core insertion 3.394 and 1.342 ns, skew 0.455 and 0.190 ns, both
+offsets and the capture rule), and its sign-off run passed every check that
+ended but `clocks`: the clock pin slew at tt was 156.54 ps on two local
+leaves of the south region, `clkbuf_16` cells with 24 registers each. DRC,
+goals, faults and record had not ended when the run was stopped. The ECO
+stage now times its input at tt and splits such a leaf in two; on
+route-11's routed database it listed these two leaves. Figures in the
+one-lane targets table are route-10's unless marked route-11.
+
+Since release 1.1 these inputs of the one-lane stages changed:
 
 - synthesis: the top file reads `ROB_LANES`, and the flow passes
   `-DROB_LANES=1`. The netlist equals route-10's line for line once
@@ -73,35 +86,22 @@ its `make signoff` runs again in the release that carries the derivative
   follow the specification's longest-chain rule, four clk_core chains of
   1,138 flops and two clk_stor chains of 600 instead of route-10's five of
   910 or 911 and one of 1,200, and the ports of chains 4 and 5 move to the
-  storage side. CI stitches the one-lane placement so and shifts it;
+  storage side. The scan stitch destroys its spare tie cells in name order;
 - clock trees: each macro's read and write registers are ordered by name
   (runs/repeat_1.rst), and the stage was rebuilt in run cts-4: a quartered
   south trunk, local leaves instead of the tree builder below the south
   taps, taps of their own for the south clock gates and two channel taps
   to a bank column (doc/flow.rst, Clock trees);
-- scan stitch: the spare tie cells are destroyed in name order;
-- ECO stage: each new antenna diode takes a site of padding of its own;
+- detailed route: each antenna round's diodes are legalized with a site of
+  padding each, since a diode against a tie cell stopped route-11's ECO
+  stage (DPL-0033);
+- ECO stage: each new antenna diode takes a site of padding of its own; a
+  second round puts a repeater midway along the wire of a load that the
+  first round left over the slew limit (route-11's descriptor `addr1[6]`,
+  0.52 ns through both rounds before); and clock leaves over the pin slew
+  limit at tt are split;
 - finish and views: the hand-off views carry the design's name (for one
   lane still `mudgee_rob`), with a GDS copy `views/mudgee_rob.gds`.
-
-**Rebuilds of one commit.** A release check of `ca87360` in another build
-folder did not repeat route-10 (95 nets in the first antenna round against
-101, 117,661 cells at the ECO against 117,615) and failed the record check
-on `excepted_endpoints`. The first stage at which two builds part is the
-clock tree stage: route-8 and route-10 were byte for byte equal up to
-placement and parted there by the pin order of one clock net, because the
-stage sorted register handles, whose text follows the run's memory layout.
-The stage now sorts by name, and three runs from one placement gave the
-same database byte for byte at 4 and 2 threads (runs rep-1 to rep-7,
-runs/repeat_1.rst). The detailed router's first two iterations, run twice
-from route-10's global routes, gave identical databases and route-10's
-figures. Its later iterations and antenna rounds, the ECO and sign-off
-were not run twice. The scan stitch now destroys its spare tie cells in
-name order. Route-11's tree repeated trial oO of run cts-4, on the same
-placement, figure for figure, and lanes2-2's, on a placement built anew,
-repeated trial fO on lanes2-1's placement. The released database
-itself cannot be rebuilt, since its tree came from the old order: a
-metal-only ECO of release 1.1 starts from route-10's own databases.
 
 **Release 1.0 is commit `7d04c08`, run route-5 (runs/route_5.rst),** not
 signed off (SIGNOFF FAIL on the clock pin slew at tt). The repository holds
@@ -114,24 +114,19 @@ outline). Since then the top file changed only by the lane define.
 
 ### mudgee_rob_lanes2, two lanes
 
-**Run lanes2-1 is the derivative's first full pass: one `make
-signoff-lanes2` from an empty build folder ran to its verdict, SIGNOFF
-FAIL for mudgee_rob_lanes2 on `electrical` alone** (28 checks passed, DRC,
-LVS, slack, IR drop and the derivative's two capacity faults among them;
-lock, frozen, rebuilt, levels and record not applicable in that checkout).
-Its figures are recorded in runs/signoff.csv under the derivative's name,
-beside the one-lane rows. The project's own checks were run on its
-`final.odb` with the scripts of `make signoff-lanes2` while sign-off ran.
-The target's own run of them after the verdict did not happen: the ECO
-stage's copy of the routed database kept that file's date, so make started
-the stage again and was stopped; the copy now takes the time of its run.
-It ran in a clean checkout on the content of `df4c5f7` for every stage:
-the stages to detailed route ran at `1dc50ff`, which differs only in the
-ECO stage's script, and the ECO stage was changed and redone after its own
-check stopped the chain. It ran at 8 threads to global route and at 12 from
-detailed route on (runs/lanes2_1.rst says why and how). Its misses are listed under the
-derivative's name in signoff/pending, each with its figure. Every
-derivative figure below is from lanes2-1.
+**Run lanes2-2 signed off the derivative on the flow content of
+`0b4d89f`: `make signoff-lanes2 THREADS=8` in a clean checkout of
+`1ceb8a9` ended SIGNOFF PASS for mudgee_rob_lanes2** (30 checks passed;
+frozen, rebuilt, levels and record not applicable), with the lock in place,
+and every project check on its `final.odb` passed. The checkout was begun
+with an empty build folder at `1136659` and moved forward with `git pull`;
+a stage is redone when its inputs' content changes, and runs/lanes2_2.rst
+gives the commit and thread count of each stage. Its `--record` gives the
+derivative's rows of runs/signoff.csv. The ECO stage has changed since, for
+the one-lane block; on lanes2-2's routed database its new step lists no
+clock leaf (worst clock pin slew 0.143 ns at tt). The build was started
+again at `77eea9d` for release 1.2 and had not ended at this commit. Every
+derivative figure below is from lanes2-2 unless marked.
 
 - Lane choice: both lane counts pass every bench run, and the bench
   instantiates the top with no parameter override. The two-lane capacity
@@ -155,47 +150,44 @@ derivative figure below is from lanes2-1.
   demand to met3 and met4 and made the slew and setup estimates worse
   (run layers-1), so the derivative keeps the one-lane settings and routes
   41% of its wire on met1 and 5% on met4.
-- Clock trees: built by the one-lane stage's rules, lanes2-1's tree missed
-  the clk_core targets at ss that the plan named as most at risk:
-  insertion 4.575 ns (at most 3.5) and unscheduled skew 1.026 ns (at most
-  0.7) on the final database, with the `sram_read` and `sram_write`
-  offsets off their schedule by 0.325 and 0.263 ns at ss and the capture
-  rule at -0.000 ns at bank 1 at ff. The clock pin slew at tt is 144 ps (at
-  most 150). The rebuilt stage gives lanes2-2's tree database 3.420 ns and
-  0.432 ns at ss, offsets +0.268 and -0.076 ns, and capture margins of
-  +0.125 and +0.021 ns at ss and ff; its final figures are not yet known.
-- ECO: lanes2-1's first round mended setup and hold but ended with 68 pins
-  over the slew limit at ss against 67, all but one on one clk_core net
-  (`clk_core_south_1_0_1_1_1`) that carried 47 of the tree stage's delay
-  cells and 18 antenna diodes. The stage now keeps the routed database in
-  that case (`df4c5f7`). In lanes2-2's tree no net carries more than 15
-  delay cells.
+- Clock trees: built by the rebuilt stage, clk_core insertion is 3.434 ns
+  at ss (at most 3.5; 4.575 in lanes2-1) and unscheduled skew 0.508 ns (at
+  most 0.7; 1.026), with the `sram_read` and `sram_write` offsets at +0.275
+  and -0.075 ns and the capture rule's worst margins at +0.124 and
+  +0.017 ns at ss and ff. The clock pin slew at tt is 142.97 ps.
+- ECO: one round, every figure clean (setup +0.129 ns at ss, hold
+  +0.042 ns at ff, no pin over the slew limit).
 - Scan: five clk_core chains of 1,177 or 1,178 flops and one chain on each
   other domain (1,200, 103 and 122 flops), by the longest-chain rule.
 
-### Open items of the one-lane block
+### Open items
 
 | item | state |
 |---|---|
-| clock pin slew at tt | closed in route-6 (144.37 ps, at most 150) and held since (144.09 ps in route-10). In route-5 the two registers of a cloned Farrow clock gate, about 240 um apart, reached 150.58 ps without a leaf buffer; clusters of up to three registers now go without one only within 120 um |
-| slew at ss | closed in route-9 and held in route-10: 0 pins over 0.5 ns, worst 0.467 ns at the descriptor's `addr1[5]` (1 pin in route-8, 15 in route-7, 97 in route-6). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it (route-8's `place29344/A`) and routes again, with its met1 and met2 guides lifted to met3 and met4, a net that its reroute left over the limit (the DAC port net `dac_sample0[6]`, 0.52 ns after the first round) |
-| antennas | closed in route-9 and held in route-10: 0 nets. Route-8 failed on `net39393` (a bank 2 write address whose 131 um met1 guide gave a 107 um met1 piece at a D pin, ratio 592.84 against 400, with its three diodes joined through met4) and on a Farrow clock leaf. In route-9 the ECO stage's antenna round (193 diodes, on the 38 nets that broke a rule after its reroute) ended with none, `net39393` routed again with its long met1 guides lifted to met3 |
-| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid. Runs eco-8 to eco-11 are in runs/route_9.rst: each reroute of the about 1,850 nets with extended points made one new slow wire, and lifting every long guide of them made 135 antenna nets. In route-10, built from empty, the first round ended with every figure clean (37 and then 1 antenna nets mended, 0 slow pins) |
-| data-flow placement in the south region | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt, from scripts/unit_placement.tcl on route-9). But the output FIFO sits about 800 um west of the DAC pins on the east edge, and the east part of the region stays empty. Unit fences (run place-7) put the reader and fill together but cost 6.6 ns before repair on the one-lane netlist (place-8). Port buffers fixed at their pins (run place-10, runs/place_10.rst) moved the FIFO only 19 um, since its write side ties it to the interpolator |
-| long met1 and met2 runs | open: met1 and met2 carry 41% and 33% of route-10's routed wire, and met4 5% (the global router's demand on met4 is 6% of its tracks). The router fills the lower layers first where they have room. Its `-resistance_aware` option left the split unchanged (run grt-1: met1 demand 177,788 against 177,671 tracks' worth without it), and the repair after it had not ended when the run was stopped at 94 minutes. The ECO lifts long guides only on the nets that it routes again |
+| release 1.2 | open: both designs' builds at `77eea9d` had not ended at this commit (above); then `--release` for each in its build, runs/signoff.csv from those runs and this README's figures |
+| clock pin slew at tt, one lane | open at this commit: 156.54 ps in route-11 at `0b4d89f`, on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`); the ECO stage splits them from `77eea9d`, not yet run to sign-off. The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps. Route-10 read 144.09 ps with the tree builder's leaves |
+| clk_core insertion margin | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two |
+| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`; route-11 at `0b4d89f` 0 pins). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
+| antennas | closed: 0 nets in route-10, route-11 and lanes2-2. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
+| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid |
+| data-flow placement in the south region (one lane) | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt). But the output FIFO sits about 800 um west of the DAC pins on the east edge. Unit fences (run place-7) cost 6.6 ns before repair (place-8), and port buffers fixed at their pins (run place-10) moved the FIFO only 19 um. The derivative's FIFO lies at the east edge |
+| long met1 and met2 runs | open on both designs: met1 and met2 carry 41% and 34% of lanes2-2's routed wire (1.667 and 1.370 m of 4.084 m) and met4 5%, as in route-10. The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
 | surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
+| repeated code | flow/macro_repeaters.tcl repeats its filter of slow loads in its two procedures, and flow/cts.tcl a seven-line leaf-buffer block three times; a shared procedure would change the inputs of the tree and ECO stages of both release builds, so it waits for the next change to those stages |
 
 ## Targets against results
 
 ### mudgee_rob
 
-Bench and layout figures come from run route-10: the whole sign-off run in
-`build/signoff/full` of its checkout, recorded in runs/signoff.csv, and
-the project's own checks on the same `final.odb` with its extracted SPEF.
-The whole CI command passed in a clean clone of commit `1dc50ff`. Every
-figure on a path through the SRAMs rests on their typical-only timing view
-and is an estimate.
+Bench and layout figures come from run route-10, release 1.1 (commit
+`0a0cd37`): the whole sign-off run in `build/signoff/full` of its checkout,
+recorded in runs/signoff.csv, and the project's own checks on the same
+`final.odb` with its extracted SPEF. The whole CI command passed in a clean
+clone of commit `1dc50ff`. Every figure on a path through the SRAMs rests
+on their typical-only timing view and is an estimate. The figures of
+route-11's final database at `0b4d89f`, release 1.2's one-lane build before
+the leaf split, follow the table.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -231,12 +223,30 @@ and is an estimate.
 | no control output unknown after each reset (Icarus) | none | 50 checks pass | route-10, scripts/reset_xcheck.sh |
 | floorplan and scan rules | every rule | pass | route-10, scripts/check_floorplan.tcl |
 
+Route-11 at `0b4d89f` (runs/route_11.rst), where it differs: the skew
+check on `final.odb` with the views' SPEF, the ECO stage's own figures,
+and the sign-off run that was stopped after `clocks` failed.
+
+| target | limit | result |
+|---|---|---|
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.394, 1.342 ns |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.455, 0.190 ns |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.852 and 0.078 ns |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.304, +0.129 ns |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.095, -0.032 ns |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.127, +0.048 ns worst (banks 2 and 3) |
+| clock pin slew at tt (sign-off and the skew check) | at most 150 ps | 156.54 ps, 48 pins over (fails) |
+| setup at ss and hold at ff after the ECO, extracted | 0 or more | +0.478, +0.045 ns |
+| slew at ss (sign-off) | at most 0.5 ns | 0 pins over |
+| other sign-off checks that ended | pass | pass (DRC, goals, faults and record not ended) |
+| hold buffers, scan shift, reset X check, floorplan check | as route-10 | not run on this database |
+
 ### mudgee_rob_lanes2
 
-Figures from run lanes2-1, before the clock tree stage was rebuilt (the
-tree figures of lanes2-2 are in runs/lanes2_2.rst): its sign-off run in
-`build/lanes2/signoff/full` of its checkout, recorded in runs/signoff.csv under the derivative's name,
-and the project's own checks on the same `final.odb` with its extracted
+Figures from run lanes2-2, on the flow content of `0b4d89f`: its sign-off
+run in `build/lanes2/signoff/full` of its checkout at `1ceb8a9`, recorded in
+runs/signoff.csv under the derivative's name, and the project's own checks
+that `make signoff-lanes2` ran on the same `final.odb` with its extracted
 SPEF. Figures on a path through the SRAMs are estimates, as for one lane.
 
 | target | limit | result |
@@ -245,26 +255,28 @@ SPEF. Figures on a path through the SRAMs are estimates, as for one lane.
 | core cycles per admitted block, same interval | at most 32.16 | 31.998 |
 | capacity faults: one cycle late per block, one block per 40 cycles | each fails the run | both fail (33.0 cycles per block; blocks declared missing) |
 | cells at synthesis | at most 76,000 | 70,703 |
-| die | frozen outline | 3,118.80 x 2,086.24 um, 6,506,565 um2 |
+| die | frozen outline, at most 6,506,600 um2 | 3,118.80 x 2,086.24 um, 6,506,565 um2 |
 | utilization before the tree and repair | 48% within one point | 48.0% |
 | placed setup slack at ss, ideal clocks | at least -0.635 ns (5% of the period) | +0.002 ns |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.274, +3.805, +4.485 ns |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.238, +0.075, +0.026 ns |
-| setup and hold slack, shift, worst | 0 or more | +19.639, +0.026 ns |
-| slew at ss | at most 0.5 ns | 67 pins over, worst 0.567 ns (fails) |
-| clock pin slew at tt (sign-off) | at most 150 ps | 143.97 ps |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.127, +4.172, +4.698 ns |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.211, +0.086, +0.035 ns |
+| setup and hold slack, shift, worst | 0 or more | +20.442, +0.035 ns |
+| slew at ss | at most 0.5 ns | 0 pins over, worst 0.439 ns |
+| clock pin slew at tt (sign-off) | at most 150 ps | 142.97 ps |
+| port skew | at most 0.5 ns (1.5 in shift) | 0.144 ns (0.270 ns in shift) |
 | routing markers, antennas, DRC and LVS | clean | 0, 0, pass, pass |
-| static IR drop, the worse rail | at most 3% | 0.42% (7.51 mV) |
-| power on the workload run, tt, with 4 mW for each SRAM | reported | 165.5 mW |
-| wire, met1 / met2 / met3 / met4 | reported | 4.10 m: 1.671 / 1.375 / 0.862 / 0.194 m |
-| other sign-off checks (size, design, structure, bench, equivalence, crossings, mutants, coverage, gate-level runs, grid, placement, macros, corners, clocks, SDC, constraints, exceptions, RTL, goals, faults) | pass | pass |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 4.575 (fails), 1.812 ns |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 1.026 (fails), 0.390 ns |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.525 (fails), +0.228 ns |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.263 (fails), -0.090 ns |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.012 ns, -0.000 ns at bank 1 (fails) |
-| clock pin slew at tt (own check) | at most 150 ps | 144 ps |
-| hold buffers | at most 8% of cell area | 0.21% (190 cells) |
+| static IR drop, the worse rail | at most 3% | 0.39% (7.05 mV) |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 159.0 mW |
+| wire, met1 / met2 / met3 / met4 | reported | 4.08 m: 1.667 / 1.370 / 0.854 / 0.192 m |
+| other sign-off checks (lock, size, design, structure, bench, equivalence, crossings, mutants, coverage, gate-level runs, grid, placement, macros, corners, parasitics, clocks, SDC, constraints, exceptions, RTL, goals, faults) | pass | pass |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.434, 1.354 ns |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.508, 0.223 ns |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.816 and 0.085 ns |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.275, +0.122 ns |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.075, -0.012 ns |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.124 ns (bank 2), +0.017 ns (descriptor) |
+| clock pin slew at tt (own check) | at most 150 ps | 143 ps |
+| hold buffers | at most 8% of cell area | 0.10% (90 cells) |
 | scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong |
 | no control output unknown after each reset (Icarus, two lanes) | none | 50 checks pass |
 | floorplan and scan rules | every rule | pass (outline, utilization, banks, pins, chains by the rule) |
