@@ -439,8 +439,14 @@ limit gets a ``buf_8`` (``eco_path_repeater_N``) midway along the L-shaped
 way from its driver, on the side that keeps clear of the macros: in run
 route-11 the descriptor macro's ``addr1[6]``, driven by a ``sedfxtp_4``
 east of the macro over 226 um of wire round its south-east corner, stayed
-at 0.52 ns through a first round's repair and reroute. Slew and
-capacitance are then repaired with no margin,
+at 0.52 ns through a first round's repair and reroute. Ahead of repair,
+every round also times its input at tt in a session of its own, on the
+kit's nominal RC rules, and splits each clock leaf whose register clock
+pins break the 0.150 ns limit there: a second buffer of the leaf's master,
+driven from the same net, takes the half of its registers that lies
+farther from it (``flow/clock_leaves.tcl``). In route-11 two ``clkbuf_16``
+leaves of the south region with 24 registers each reached 0.152 and
+0.157 ns at tt. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,
