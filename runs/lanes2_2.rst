@@ -14,9 +14,11 @@ stage has gained a step for the one-lane block (``dffd38d`` and
 ``77eea9d``: clock leaves over the pin slew limit at tt are split). On
 lanes2-2's routed database that step lists no leaf (worst clock pin slew
 0.143 ns at tt), so the stage should give the same database, but release
-1.2 wants both designs from one commit: ``make signoff-lanes2`` was started
-again in the same checkout at ``77eea9d`` and had not ended when this
-record was written.
+1.2 wants both designs from one commit, so ``make signoff-lanes2`` was
+started again in the same checkout at ``77eea9d``. Its ECO stage listed no
+leaf and repeated its figures (setup +0.129 ns at ss, hold +0.042 ns at
+ff, 0 slow pins), and finish and the views ran; its sign-off had not ended
+when this record was written.
 
 How it ran
 ----------

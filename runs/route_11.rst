@@ -6,9 +6,11 @@ carries both designs. Its final database at ``0b4d89f`` failed one sign-off
 item, the clock pin slew at tt: 156.54 ps at
 ``window_manager/state[26]$_DFFE_PN0P_/CLK`` against at most 150, on 48 of
 5,945 register clock pins. Every other check that ran passed. The ECO
-stage now splits such clock leaves (``dffd38d``, ``77eea9d``), and the
-build was started again from the ECO stage at ``77eea9d``; it had not ended
-when this record was written.
+stage now splits such clock leaves (``dffd38d``, ``77eea9d``). Run again
+from the ECO stage at ``77eea9d``, the build's ECO ended with every figure
+clean and a worst clock pin slew of 0.146 ns at tt on its first round's
+output; its views and sign-off had not ended when this record was
+written.
 
 How it ran
 ----------
@@ -69,8 +71,15 @@ again at a later commit has the inputs of ``77eea9d``.
   legalized with ``check_placement`` passing. Done after the stage's first
   estimate, the database edits stopped repair (EST-0104), so the split
   comes before it (``77eea9d``).
-- The ECO stage, finish, views and ``make signoff`` again at ``77eea9d``,
-  7 threads: not ended when this record was written.
+- The ECO stage again at ``77eea9d``, 7 threads. Its first round listed
+  and split the two leaves, and ended with setup +0.478 ns at ss, hold
+  +0.003 ns at ff and the one slow pin of before. The second round's own
+  timing at tt of that result read a worst clock pin slew of 0.146 ns,
+  with no leaf over the limit; it placed the path repeater at
+  ``descriptor/macro/macro/addr1[6]`` and ended with every figure clean:
+  setup +0.478 ns at ss, hold +0.045 ns at ff, 0 pins over the slew limit
+  at ss. The finish stage ran. The views, ``make signoff`` and its project
+  checks had not ended when this record was written.
 
 Figures
 -------

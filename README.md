@@ -39,8 +39,11 @@ of the same content (run route-11, runs/route_11.rst) failed one sign-off
 item, the clock pin slew at tt (156.54 ps against at most 150, on 48
 registers of two south clock leaves), with every other check that ran
 passing. The ECO stage now splits such leaves (`77eea9d`), and both builds
-were started again from the ECO stage at `77eea9d`; neither had ended at
-this commit, and the release bars (`--release`) have not run. Release 1.1
+were started again from the ECO stage at `77eea9d`. Both ECO stages ended
+with every figure clean (at one lane, after the split, a worst clock pin
+slew of 0.146 ns at tt on the first round's output), but neither sign-off
+run had ended at this commit, and the release bars (`--release`) have not
+run. Release 1.1
 (`0a0cd37`) stays the signed-off one-lane block.
 
 The derivative's clk_core tree missed its limits in run lanes2-1 because of
@@ -164,8 +167,8 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| release 1.2 | open: both designs' builds at `77eea9d` had not ended at this commit (above); then `--release` for each in its build, runs/signoff.csv from those runs and this README's figures |
-| clock pin slew at tt, one lane | open at this commit: 156.54 ps in route-11 at `0b4d89f`, on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`); the ECO stage splits them from `77eea9d`, not yet run to sign-off. The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps. Route-10 read 144.09 ps with the tree builder's leaves |
+| release 1.2 | open: both designs' builds at `77eea9d` had passed their ECO stages but not ended their sign-off runs at this commit (above); next `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` in their checkouts, which go on from the views and from the sign-off, then `--release` for each in its build, runs/signoff.csv from those runs and this README's figures |
+| clock pin slew at tt, one lane | open at this commit: 156.54 ps in route-11 at `0b4d89f`, on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`); the ECO stage splits them from `77eea9d`, and the ECO's own timing at tt read 0.146 ns after the split, not yet judged by sign-off. The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps. Route-10 read 144.09 ps with the tree builder's leaves |
 | clk_core insertion margin | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two |
 | slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`; route-11 at `0b4d89f` 0 pins). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
 | antennas | closed: 0 nets in route-10, route-11 and lanes2-2. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
