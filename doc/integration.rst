@@ -9,19 +9,17 @@ inside the block ties the two together. The ports and registers are specified in
 specification, and the timing and floorplan behind the figures here in the
 specification.
 
-Two designs are described here, both from release 1.2. The one-lane block
-``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its release 1.2
-build is run route-11. The two-lane derivative ``mudgee_rob_lanes2`` serves
-the 122.88 MSps grade and was signed off in run lanes2-2, with ``make
-signoff-lanes2`` in a clean checkout on the flow content of ``0b4d89f``.
-Route-11's final database of the same content failed the clock pin slew at
-tt (156.54 ps, at most 150), and the ECO stage that mends it had not been
-run to sign-off when this page was written, so the one-lane figures here
-are those of that database and will move by a few picoseconds. Release
-1.1, commit ``0a0cd37`` (run route-10), stays the signed-off one-lane block
-until then. It has the same outline and pins but other scan chains, and
-runs/route_10.rst gives its figures. Figures on this page come from
-route-11 and lanes2-2 unless a figure names another.
+Two designs are described here, both from release 1.2, which builds them
+from the flow content of commit ``77eea9d``. The one-lane block
+``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its release
+1.2 build is run route-11. The two-lane derivative ``mudgee_rob_lanes2``
+serves the 122.88 MSps grade, and its build is run lanes2-2. Both sign-off
+runs ended SIGNOFF PASS, and every project check passed on both final
+databases; the README gives the release bars' state. Release 1.1, commit
+``0a0cd37`` (run route-10), has the same outline and pins as the one-lane
+block of release 1.2 but other scan chains, and runs/route_10.rst gives its
+figures. Figures on this page come from route-11 and lanes2-2 unless a
+figure names another.
 
 Outline and pins
 ----------------
@@ -108,7 +106,7 @@ every path between them inside the block is a bounded crossing.
      - the instrument clock generator
      - 12.698
      - south, met2
-     - 3.394 and 0.455 ns, 1.342 and 0.190 ns
+     - 3.394 and 0.532 ns, 1.341 and 0.245 ns
      - 3.434 and 0.508 ns, 1.354 and 0.223 ns
    * - ``clk_stor``
      - the storage interface
@@ -120,7 +118,7 @@ every path between them inside the block is a bounded crossing.
      - the DAC interface
      - 16.276
      - east, met3
-     - 1.229 and 0.015 ns, 0.488 and 0.008 ns
+     - 1.228 and 0.015 ns, 0.488 and 0.008 ns
      - 1.278 and 0.068 ns, 0.505 and 0.029 ns
    * - ``clk_reg``
      - the register bus
@@ -133,8 +131,7 @@ The targets are at most 3.5 ns of insertion delay on every clock, and at
 most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others, and
 both designs meet them at ss and ff. The clk_core insertion delay includes
 the scheduled offsets of the macro clocks. The clock pin slew at tt was
-156.54 ps for one lane in route-11, which fails, and 142.97 ps for two,
-against at most 150 ps.
+146.0 ps for one lane and 142.97 ps for two, against at most 150 ps.
 The clk_stor, clk_dac and clk_reg ports each drive a chain of clock
 inverters from beside the pin to the root of their tree.
 The Liberty views include the insertion delay of each clock.
@@ -391,10 +388,10 @@ must be allowed to reach the strap ends through it.
    * - figure
      - result
    * - power on the workload run, tt, with 4 mW for each SRAM
-     - 134.5 mW for one ``mudgee_rob`` (run route-10), 159.0 mW for one
+     - 132.7 mW for one ``mudgee_rob`` (run route-11), 159.0 mW for one
        ``mudgee_rob_lanes2`` (run lanes2-2)
    * - static IR drop, the worse rail, at that power
-     - 0.33% (5.95 mV) for ``mudgee_rob`` (run route-10), 0.39% (7.05 mV) for
+     - 0.32% (5.79 mV) for ``mudgee_rob`` (run route-11), 0.39% (7.05 mV) for
        ``mudgee_rob_lanes2``, at most 3%
 
 The 3% is the block's own share of the chip's drop budget. Your grid's drop
@@ -515,9 +512,7 @@ outside the block as ``dac_sample0``, and you must connect it.
 Open items
 ----------
 
-The derivative is signed off (run lanes2-2, SIGNOFF PASS with an empty
-pending list, and every project check passed). The one-lane build of
-release 1.2 is not yet: see the README, which lists what is open with the
-run and commit of each figure. The release bars (``--release``) have not
-been run for release 1.2. The layout figures on this page are from runs
-route-11 and lanes2-2.
+Both designs of release 1.2 are signed off (runs route-11 and lanes2-2,
+SIGNOFF PASS with an empty pending list, and every project check passed).
+The README lists what is open, with the run and commit of each figure. The
+layout figures on this page are from runs route-11 and lanes2-2.

@@ -43,9 +43,9 @@ The skew check writes each group's achieved latency and offset, and the
 capture rule's margin at each macro, to ``reports/skew_table_CORNER.tsv``
 beside the database when ``make skew-check-final`` runs it on ``final.odb``
 with the extracted SPEF of that corner. The tables below are copies of those
-files from the two builds of release 1.2, run route-11 (``mudgee_rob``, its
-final database at ``0b4d89f``, before the ECO stage split two clock leaves)
-and run lanes2-2 (``mudgee_rob_lanes2``). The first line of each names the
+files from the two builds of release 1.2 on the flow content of
+``77eea9d``, run route-11 (``mudgee_rob``) and run lanes2-2
+(``mudgee_rob_lanes2``). The first line of each names the
 generator, the corner, the database and the SPEF that it read. A latency is
 the mean late arrival of a group's pins, and the capture rows give the
 latest capture register arrival of each macro (latency) and its margin. The
@@ -72,8 +72,8 @@ offsets and margins are estimates.
    :delim: tab
    :header-rows: 2
 
-The nominal latency of the ordinary clk_core registers was 2.891 ns at ss
-and 1.132 ns at ff in route-11, and 2.940 and 1.141 ns in lanes2-2. Both
+The nominal latency of the ordinary clk_core registers was 2.893 ns at ss
+and 1.133 ns at ff in route-11, and 2.940 and 1.141 ns in lanes2-2. Both
 groups met their schedule at both corners in both designs.
 
 .. list-table::
@@ -86,26 +86,26 @@ groups met their schedule at both corners in both designs.
      - lanes2-2, ff
      - limit
    * - ``sram_read`` offset
-     - +0.304 ns
-     - +0.129 ns
+     - +0.300 ns
+     - +0.127 ns
      - +0.275 ns
      - +0.122 ns
      - +0.2 ns within 0.25
    * - ``sram_write`` offset
-     - -0.095 ns
-     - -0.032 ns
+     - -0.098 ns
+     - -0.033 ns
      - -0.075 ns
      - -0.012 ns
      - 0 within 0.25
    * - clk_core insertion delay, offsets included
      - 3.394 ns
-     - 1.342 ns
+     - 1.341 ns
      - 3.434 ns
      - 1.354 ns
      - at most 3.5 ns
    * - clk_core unscheduled skew
-     - 0.455 ns
-     - 0.190 ns
+     - 0.532 ns
+     - 0.245 ns
      - 0.508 ns
      - 0.223 ns
      - at most 0.7 ns
@@ -143,10 +143,13 @@ and +0.017 ns at ff (``descriptor``) in run lanes2-2. The rule binds at ff,
 because the derates part the early read clock from the late capture clock
 there by about 0.13 ns.
 
-The clock pin slew at tt was 142.97 ps in run lanes2-2, against at most
-150 ps. In run route-11 at ``0b4d89f`` it was 156.54 ps, on two local leaves
-of the south region that the tree stage gave 24 registers each, and the ECO
-stage now splits such a leaf (runs/route_11.rst). Route-10 read 144.09 ps.
+The clock pin slew at tt was 146.0 ps in run route-11 and 142.97 ps in run
+lanes2-2, against at most 150 ps. Route-11's final database at ``0b4d89f``
+had read 156.54 ps, on two local leaves of the south region that the tree
+stage gave 24 registers each; the ECO stage now splits such a leaf, and
+the far half of one of them holds route-11's latest ordinary registers,
+which is why its unscheduled skew at ss rose from 0.455 to 0.532 ns
+(runs/route_11.rst). Route-10 read 144.09 ps.
 In route-5 it was 151 ps, on the two registers of one cloned Farrow clock
 gate that drove them without a leaf buffer, about 240 um apart. Such
 clusters now take one.

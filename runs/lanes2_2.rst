@@ -2,23 +2,15 @@ Run lanes2-2: release 1.2 of the derivative
 ===========================================
 
 Lanes2-2 is the two-lane derivative's build for release 1.2, the release
-that carries both designs. ``make signoff-lanes2 THREADS=8`` in a clean
-checkout of commit ``1ceb8a9`` ended SIGNOFF PASS for mudgee_rob_lanes2 (30 checks passed; frozen,
-rebuilt, levels and record not applicable), and every project check on
-its ``final.odb`` passed. Commit ``1ceb8a9`` differs from ``0b4d89f`` only
-in the emptied pending list, and ``0b4d89f`` is the flow content of every
-stage.
-
-The release bars (``--release``) have not run. Since this run, the ECO
-stage has gained a step for the one-lane block (``dffd38d`` and
-``77eea9d``: clock leaves over the pin slew limit at tt are split). On
-lanes2-2's routed database that step lists no leaf (worst clock pin slew
-0.143 ns at tt), so the stage should give the same database, but release
-1.2 wants both designs from one commit, so ``make signoff-lanes2`` was
-started again in the same checkout at ``77eea9d``. Its ECO stage listed no
-leaf and repeated its figures (setup +0.129 ns at ss, hold +0.042 ns at
-ff, 0 slow pins), and finish and the views ran; its sign-off had not ended
-when this record was written.
+that carries both designs. On the flow content of ``77eea9d``, the commit
+of release 1.2, ``make signoff-lanes2 THREADS=8`` ended SIGNOFF PASS for
+mudgee_rob_lanes2 (30 checks passed; frozen, rebuilt, levels and record not
+applicable), and every project check on its ``final.odb`` passed. An
+earlier sign-off of the same build, in the checkout at ``1ceb8a9`` (the
+flow content of ``0b4d89f``), had ended SIGNOFF PASS as well; every figure
+of the two ``report.json`` files is the same but the time of the RTL
+simulation, and so are both skew tables. The release bars (``--release``) then
+passed in the same build.
 
 How it ran
 ----------
@@ -50,6 +42,21 @@ inputs of ``0b4d89f``.
   ``mudgee_rob_lanes2:electrical``) and was stopped; the list was emptied
   in ``1ceb8a9``, and ``make signoff-lanes2`` ran its sign-off and the
   project's checks at that commit, 8 threads.
+- The ECO stage again at ``77eea9d``, 8 threads, since that commit gave
+  the stage a step for the one-lane block: clock leaves whose register
+  pins break the slew limit at tt are split. On this database the step
+  listed no leaf (worst clock pin slew 0.143 ns at tt in the ECO's own
+  timing), and the round repeated its figures (setup +0.129 ns at ss, hold
+  +0.042 ns at ff, 0 slow pins). Finish and the views ran at ``77eea9d``.
+- ``make signoff-lanes2 THREADS=8`` at ``003b300``, whose flow content is
+  that of ``77eea9d`` (only records changed between them): the sign-off
+  run took 68 minutes (DRC and LVS the longest), and the project's checks
+  followed it in the same make.
+- The release bars at ``4d0d64c``, whose runs/signoff.csv holds the
+  recorded figures: ``signoff run signoff/mudgee_rob_lanes2.toml --release
+  -j 8 --out build/lanes2/signoff/release`` in the same build ended
+  SIGNOFF PASS for mudgee_rob_lanes2 (31 passed; frozen, rebuilt and levels
+  not applicable), with ``record`` 21 of 21 items passed, in 77 minutes.
 
 Figures
 -------
@@ -123,10 +130,12 @@ at ss) and the output FIFO (2.886 ns), and the channel's units between
 at most 15 on one net (``clk_core_channel_0_1_0``).
 
 ``runs/lanes2_2_skew_table_ss.tsv`` and ``runs/lanes2_2_skew_table_ff.tsv``
-are copies of the skew check's tables. ``runs/lanes2_2_routed.png`` is drawn
+are copies of the skew check's tables at ``77eea9d``'s flow content (the
+same as at ``1ceb8a9``). ``runs/lanes2_2_routed.png`` is drawn
 from this run's ``final.def``, ``runs/lanes2_2_congestion.png`` from its
 ``6_1_grt.odb``, and the derivative's rows of ``runs/signoff.csv`` are this
-run's ``--record``.
+run's ``--record`` (the run at ``003b300`` recorded the same figures and
+left the file unchanged).
 
 .. image:: lanes2_2_routed.png
 
@@ -137,4 +146,4 @@ Not checked
 
 The build did not start from an empty folder at its final commit: the
 stages ran at the commits above, and the stamps kept what had not changed.
-No second build of ``0b4d89f`` was run.
+No second build of one commit from an empty folder was run.

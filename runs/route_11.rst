@@ -2,15 +2,15 @@ Run route-11: release 1.2 of the one-lane block
 ===============================================
 
 Route-11 is the one-lane block's build for release 1.2, the release that
-carries both designs. Its final database at ``0b4d89f`` failed one sign-off
-item, the clock pin slew at tt: 156.54 ps at
-``window_manager/state[26]$_DFFE_PN0P_/CLK`` against at most 150, on 48 of
-5,945 register clock pins. Every other check that ran passed. The ECO
-stage now splits such clock leaves (``dffd38d``, ``77eea9d``). Run again
-from the ECO stage at ``77eea9d``, the build's ECO ended with every figure
-clean and a worst clock pin slew of 0.146 ns at tt on its first round's
-output; its views and sign-off had not ended when this record was
-written.
+carries both designs. On the flow content of ``77eea9d`` its sign-off run
+ended SIGNOFF PASS for mudgee_rob (29 checks passed; frozen, rebuilt,
+levels, faults and record not applicable), and every project check on the
+same ``final.odb`` passed. Its ``--record`` gives the one-lane rows of
+runs/signoff.csv, and the release bars (``--release``) then passed in the
+same build. An earlier final database of the build, at ``0b4d89f``,
+had failed one item, the clock pin slew at tt (156.54 ps on 48 pins of two
+south clock leaves); the ECO stage now splits such leaves (``dffd38d``,
+``77eea9d``), and the final figure is 146 ps.
 
 How it ran
 ----------
@@ -78,27 +78,58 @@ again at a later commit has the inputs of ``77eea9d``.
   with no leaf over the limit; it placed the path repeater at
   ``descriptor/macro/macro/addr1[6]`` and ended with every figure clean:
   setup +0.478 ns at ss, hold +0.045 ns at ff, 0 pins over the slew limit
-  at ss. The finish stage ran. The views, ``make signoff`` and its project
-  checks had not ended when this record was written.
+  at ss. The finish stage ran, and the views at ss.
+- Sign-off at ``003b300`` (the flow content of ``77eea9d``; only records
+  changed between them). The sign-off run, ``signoff run
+  signoff/mudgee_rob.toml -j 7 --record --out build/signoff/full``, was
+  started by ``make -n signoff THREADS=7``: GNU make runs a recipe line
+  that calls make even under ``-n``, and the sign-off recipe's line does.
+  So the run itself is the one that ``make signoff`` makes, but make's
+  prerequisite, the views, and the project checks in the same recipe did
+  not run under it. They then ran as plain targets: ``make views
+  THREADS=1`` wrote the tt and ff views again (the ss view was already of
+  this database), and ``make -k skew-check-final scan-shift-final
+  reset-xcheck floorplan-check THREADS=7`` ran the project checks, which
+  is the rest of the ``signoff`` recipe. The sign-off run took 56 minutes,
+  DRC 3,362 s of it and LVS 1,860 s. Its console went to a filter, so its
+  lines here are read from its ``report.json``.
+- The release bars at ``4d0d64c``, which adds the run's recorded figures
+  to runs/signoff.csv: ``signoff run signoff/mudgee_rob.toml --release -j
+  7 --out build/signoff/release`` in the same build ended SIGNOFF PASS for
+  mudgee_rob (30 passed; frozen, rebuilt, levels and faults not
+  applicable), with ``record`` 21 of 21 items passed, in 56 minutes.
 
 Figures
 -------
 
 The routed figures are the ECO stage's own, on ``6_2_route.odb`` and
 ``7_eco.odb`` with the SPEF that it extracted. The final figures are the
-skew check's on ``final.odb`` with the views' SPEF. The
-macro pins use the SRAMs' typical-only view, so the offsets and the capture
-margins are estimates.
+skew check's on ``final.odb`` with the views' SPEF (``make
+skew-check-final``). The macro pins use the SRAMs' typical-only view, so
+the offsets and the capture margins are estimates.
 
-==========================================  ================  ================  ====================
-figure                                      route-10 final    route-11 tree     route-11 at 0b4d89f
-==========================================  ================  ================  ====================
-clk_core insertion, ss / ff (ns)            3.346 / 1.330     3.416 / 1.331     3.394 / 1.342
-unscheduled skew, ss / ff (ns)              0.541 / 0.230     0.441 / 0.205     0.455 / 0.190
-``sram_read`` offset, ss / ff (ns)          +0.227 / +0.117   +0.295 / +0.111   +0.304 / +0.129
-``sram_write`` offset, ss / ff (ns)         -0.013 / +0.001   -0.087 / -0.037   -0.095 / -0.032
-worst capture margin, ss / ff (ns)          +0.164 / +0.052   +0.127 / +0.050   +0.127 / +0.048
-==========================================  ================  ================  ====================
+==========================================  ================  ====================  ====================
+figure                                      route-10 final    route-11 at 0b4d89f   route-11 at 77eea9d
+==========================================  ================  ====================  ====================
+clk_core insertion, ss / ff (ns)            3.346 / 1.330     3.394 / 1.342         3.394 / 1.341
+unscheduled skew, ss / ff (ns)              0.541 / 0.230     0.455 / 0.190         0.532 / 0.245
+``sram_read`` offset, ss / ff (ns)          +0.227 / +0.117   +0.304 / +0.129       +0.300 / +0.127
+``sram_write`` offset, ss / ff (ns)         -0.013 / +0.001   -0.095 / -0.032       -0.098 / -0.033
+worst capture margin, ss / ff (ns)          +0.164 / +0.052   +0.127 / +0.048       +0.127 / +0.048
+clock pin slew at tt (ps)                   144.09            156.54 (fails)        146.0
+==========================================  ================  ====================  ====================
+
+The unscheduled skew at ss rose from 0.455 to 0.532 ns (at most 0.7) with
+the split. Read with the skew check's own arrivals at ss on the final
+database: the latest ordinary clk_core registers, at 3.190 to 3.194 ns,
+are ``window_manager/state[*]`` on ``clk_core_south_1_2_2_leaf_2_split``,
+the far half that the ECO gave a ``clkbuf_16`` of its own (12 registers);
+the earliest, at 2.662 ns, are the descriptor's capture registers
+``descriptor/read_data[*]``, which the capture rule holds early. The
+arrivals before the split were not read at these sinks, so how much of the
+0.077 ns comes from the clone's longer input wire is not known. The worst
+clock pin slew at tt is now ``regs/ki[12]`` at 146 ps, on a leaf that the
+split did not touch.
 
 =================================  ================  ================
 stage figure                       route-10          route-11
@@ -117,14 +148,38 @@ after the ECO: slow pins at ss     0                 0
 The riser from the port to the read channel ran straight north through its
 gap on the global routes (guides at x 1,559 to 1,573 um), as in route-10.
 
+Sign-off at ``77eea9d``'s flow content, from its ``report.json``: SIGNOFF
+PASS, every check passing or not applicable.
+
+=============================================  ==========================================
+item                                           figure
+=============================================  ==========================================
+setup slack, func, ss / tt / ff                +0.477 / +3.733 / +4.433 ns
+hold slack, func, ss / tt / ff                 +0.241 / +0.094 / +0.041 ns
+setup and hold slack, shift, worst             +19.571 / +0.041 ns
+slew at ss                                     0 pins over, worst 0.481 ns (bank 1 ``addr1[3]``)
+clock pin slew at tt                           146 ps, 0 of 5,945 pins over
+port skew, func / shift, ss                    0.129 / 0.301 ns
+static IR drop, the worse rail (VSS)           0.32% (5.79 mV)
+power on the workload run, tt                  132.7 mW
+cell area, wire                                608,425 um2; 3.215 m
+wire, met1 / met2 / met3 / met4                1.317 / 1.077 / 0.671 / 0.150 m
+routing markers, antennas, DRC, LVS            0, 0 nets, pass, pass
+=============================================  ==========================================
+
+Project checks on the same ``final.odb``: the skew check passed at ss, ff
+and tt (clk_stor, clk_dac and clk_reg at most 1.852 ns of insertion and
+0.078 ns of skew at ss); hold cells 115, 0.17% of standard cell area;
+scan shift through all eight chains (1,138 flops in each clk_core chain,
+600 in each clk_stor chain, 71 and 122), 27,824 bits checked, none wrong;
+the reset X check 50 checks passing; the floorplan check with every rule
+holding.
+
 ``runs/route_11_skew_table_ss.tsv`` and ``runs/route_11_skew_table_ff.tsv``
-are the tables of scripts/check_skew.tcl on the final database at
-``0b4d89f``, before the leaf split, run by hand with the settings of
-``make skew-check-final`` while the sign-off ran (the target itself did not
-run, since the sign-off run was stopped). ``runs/route_11_routed.png`` is drawn from
-this run's ``final.def``, ``runs/route_11_congestion.png`` from its
-``6_1_grt.odb``. The one-lane rows of ``runs/signoff.csv`` are still
-route-10's, since no sign-off run of route-11 has ended.
+are the tables that ``make skew-check-final`` wrote on the final database
+at ``77eea9d``'s flow content. ``runs/route_11_routed.png`` is drawn from
+that run's ``final.def``, ``runs/route_11_congestion.png`` from its
+``6_1_grt.odb`` (global route at ``eddcf17``).
 
 .. image:: route_11_routed.png
 

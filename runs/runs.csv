@@ -67,5 +67,5 @@ layers-1,2026-12-25,f7f855b (single-thread scripts on route-10's 5_cts.odb and l
 lanes2-1,2026-12-25,df4c5f7 (make signoff-lanes2 from an empty build folder in a clean checkout; stages to detailed route at 1dc50ff content at 8 threads; detailed route on at 12 threads; ECO redone at df4c5f7 after its own check stopped the chain),GDS and whole sign-off,0.274,0,0.026,0,0,837742,two-lane derivative; placed setup +0.002 at ss; outline 3118.80 x 2086.24 um; slew at ss 67 pins (worst 0.567 ns on clock net clk_core_south_1_0_1_1_1); clk_core insertion 4.575 and skew 1.026 ns at ss; SIGNOFF FAIL on electrical alone (28 passed) (runs/lanes2_1.rst)
 tree-1,2026-12-25,a6577d6 (report scripts on the tree and final databases of lanes2-1 and route-10; 4 threads; no stage run),analysis of the clk_core tree at ss,,,,,,,latest unit clkbuf_0_clk_core_south_1_0_1_1_1/A 4.066 ns against route-10 3.097 (zigzag trunk +0.36; 47 parked Farrow gates and their delay cells on its tap; three builder levels against two); 155 of 258 units over 1.0 ns early against one delay cell of at most 1.06 ns; the 0.27 ns from tree database to final is clk_core_riser_r2 routed 2201 um against 759 um placed (runs/tree_1.rst)
 cts-4,2026-12-25,1e0516a (working copies of flow/cts.tcl on lanes2-1's placement and route-11's; 4 threads; trials stopped after the units),clock trees,-0.175,,,,,,two lanes and one: clk_core insertion 3.420 and 3.416 ns and skew 0.432 and 0.441 ns at ss on the tree databases (lanes2-1 4.301 and 0.884); offsets and capture rule pass at ss and ff; hold cells 0.08% and 0.13% (runs/cts_4.rst)
-route-11,2026-12-25,"77eea9d (clean checkout begun at 1057958; placement 8 threads; tree and global route at eddcf17 6 threads; detailed route at 93b7692 7 threads; ECO, finish and views at 0b4d89f 7 threads; sign-off at 1ceb8a9 stopped after clocks failed; ECO again at 77eea9d 7 threads, not ended)","GDS and sign-off without DRC, goals, faults and record (clocks failed)",0.478,0,0.045,0,,,"one lane; final database at 0b4d89f: clk_core insertion 3.394 ns and skew 0.455 ns at ss, offsets and capture rule pass; 0 slew pins at ss; sign-off failed the clock pin slew at tt (156.54 ps on 48 pins of two south leaves of 24 registers); the ECO stage now splits such leaves (runs/route_11.rst)"
-lanes2-2,2026-12-25,"1ceb8a9, flow content of 0b4d89f (clean checkout begun at 1136659; placement 8 threads; tree and global route at eddcf17 8 threads; detailed route at 93b7692 8 threads; ECO at 93b7692 and again at 0b4d89f, finish, views and sign-off 8 threads)",GDS and whole sign-off,0.127,0,0.035,0,0,829403,two lanes; SIGNOFF PASS (30 passed) with every project check; clk_core insertion 3.434 ns and skew 0.508 ns at ss; clock pin slew at tt 142.97 ps; 0 slew pins at ss (worst 0.439 ns); IR drop 0.39%; power 159.0 mW (runs/lanes2_2.rst)
+route-11,2026-12-25,77eea9d flow content (clean checkout begun at 1057958; placement 8 threads; tree and global route at eddcf17 6 threads; detailed route at 93b7692 7 threads; ECO at 77eea9d 7 threads; finish and views at 77eea9d 7 threads with the tt and ff views at 1 thread; sign-off at 003b300 -j 7; --release at 4d0d64c -j 7),"GDS, whole sign-off and release bars",0.477,0,0.041,0,0,608425,"one lane; SIGNOFF PASS (29 passed) with every project check, then --release SIGNOFF PASS (30 passed, record 21 of 21); clk_core insertion 3.394 ns and skew 0.532 ns at ss; clock pin slew at tt 146.0 ps after the ECO split two south leaves (156.54 ps at 0b4d89f); 0 slew pins at ss (worst 0.481 ns); IR drop 0.32%; power 132.7 mW (runs/route_11.rst)"
+lanes2-2,2026-12-25,"77eea9d flow content (clean checkout begun at 1136659; placement 8 threads; tree and global route at eddcf17 8 threads; detailed route at 93b7692 8 threads; ECO again at 77eea9d, finish, views and make signoff-lanes2 at 003b300, 8 threads; --release at 4d0d64c -j 8; an earlier sign-off at 1ceb8a9 on the content of 0b4d89f passed with the same figures)","GDS, whole sign-off and release bars",0.127,0,0.035,0,0,829403,"two lanes; SIGNOFF PASS (30 passed) with every project check, then --release SIGNOFF PASS (31 passed, record 21 of 21); clk_core insertion 3.434 ns and skew 0.508 ns at ss; clock pin slew at tt 142.97 ps; 0 slew pins at ss (worst 0.439 ns); IR drop 0.39%; power 159.0 mW (runs/lanes2_2.rst)"

@@ -30,54 +30,55 @@ block `mudgee_rob` and the two-lane derivative `mudgee_rob_lanes2` for the
 the bench, and each design has its own configuration, build folder and
 targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 
-**Release 1.2, both designs from one commit, is not finished.** The
-derivative is signed off on the flow content of `0b4d89f`: `make
-signoff-lanes2` in a clean checkout of `1ceb8a9` (that content with an
-empty pending list) ended SIGNOFF PASS for mudgee_rob_lanes2, and every
-project check passed (run lanes2-2, runs/lanes2_2.rst). The one-lane build
-of the same content (run route-11, runs/route_11.rst) failed one sign-off
-item, the clock pin slew at tt (156.54 ps against at most 150, on 48
-registers of two south clock leaves), with every other check that ran
-passing. The ECO stage now splits such leaves (`77eea9d`), and both builds
-were started again from the ECO stage at `77eea9d`. Both ECO stages ended
-with every figure clean (at one lane, after the split, a worst clock pin
-slew of 0.146 ns at tt on the first round's output), but neither sign-off
-run had ended at this commit, and the release bars (`--release`) have not
-run. Release 1.1
-(`0a0cd37`) stays the signed-off one-lane block.
+**Release 1.2 is the flow content of commit `77eea9d`, for both designs.**
+In two clean checkouts of one commit (`003b300`, whose stage inputs are
+those of `77eea9d`), with the lock in place, the one-lane block's sign-off
+ended SIGNOFF PASS for mudgee_rob (run route-11, runs/route_11.rst) and
+`make signoff-lanes2 THREADS=8` ended SIGNOFF PASS for mudgee_rob_lanes2
+(run lanes2-2, runs/lanes2_2.rst), each with `--record`, and every project
+check passed on both final databases. The release bars then passed for each
+design in the build that recorded its figures, at `4d0d64c`, which adds
+those figures to runs/signoff.csv: `signoff run signoff/mudgee_rob.toml
+--release` ended SIGNOFF PASS (30 passed) and `signoff run
+signoff/mudgee_rob_lanes2.toml --release` SIGNOFF PASS (31 passed), record
+among them. Neither build folder was empty at that commit: each was begun
+empty at an earlier commit and moved forward with `git pull`, and a stage
+is redone when its inputs' content changes, so every stage ran on the
+content that its record names. The two designs were built in two checkouts,
+not side by side in one. A clean checkout of `4d0d64c` with an empty build
+folder was started with both designs side by side to close that, and had
+not ended at this commit. Release 1.1 (`0a0cd37`, run route-10) was the
+last one-lane release built from an empty folder.
 
 The derivative's clk_core tree missed its limits in run lanes2-1 because of
 its trunk, one crowded tap and the tree builder's depth (run tree-1,
 runs/tree_1.rst). The clock tree stage was rebuilt at those causes for both
 designs (run cts-4, runs/cts_4.rst): on the final databases clk_core
 insertion at ss is 3.394 ns at one lane and 3.434 ns at two (4.575 in
-lanes2-1), and unscheduled skew 0.455 and 0.508 ns (1.026).
+lanes2-1), and unscheduled skew 0.532 and 0.508 ns (1.026).
 
 ### mudgee_rob, one lane
 
-**Release 1.1 is commit `0a0cd37`, run route-10, signed off from an empty
-build folder: `make signoff` ended SIGNOFF PASS for mudgee_rob** (28 checks
-passed; lock, frozen, rebuilt, levels, faults and record not applicable),
-and every project check passed. It ran in a clean checkout at 8 threads in
-about 4 hours 20 minutes (runs/route_10.rst). The release bars were run in
-route-10's own build folder at `ca87360` with the lock in place:
-`signoff run signoff/mudgee_rob.toml --release` ended SIGNOFF PASS (30
-passed; frozen, rebuilt, levels and faults not applicable), the record
-check among them (`excepted_endpoints` 38,632 as recorded). The one-lane
-rows of runs/signoff.csv are still route-10's. A metal-only ECO of release
-1.1 starts from route-10's own databases, since its tree came from a
-register order that no later build repeats (runs/repeat_1.rst).
+**Run route-11 is release 1.2's one-lane build: its sign-off run on the
+final database of `77eea9d`'s flow content ended SIGNOFF PASS for
+mudgee_rob** (29 checks passed; frozen, rebuilt, levels, faults and record
+not applicable), and every project check passed: the skew check at ss, ff
+and tt, hold cells, the scan shift through all eight chains, the reset X
+check and the floorplan check. The run was started by `make -n signoff
+THREADS=7`, under which GNU make still runs the recipe line that calls
+make, and so the sign-off itself; the views and the project checks then ran
+as their own targets (runs/route_11.rst gives the commands). Its
+`--record` gives the one-lane rows of runs/signoff.csv. An earlier final
+database of the build, at `0b4d89f`, failed the clock pin slew at tt
+(156.54 ps on two south leaves of 24 registers); the ECO stage now splits
+such a leaf, and the final figure is 146.0 ps. Figures in the one-lane
+targets table are route-11's.
 
-**Run route-11 is release 1.2's one-lane build, not signed off at this
-commit.** Its final database at `0b4d89f` met every project check at ss and
-ff (clk_core insertion 3.394 and 1.342 ns, skew 0.455 and 0.190 ns, both
-offsets and the capture rule), and its sign-off run passed every check that
-ended but `clocks`: the clock pin slew at tt was 156.54 ps on two local
-leaves of the south region, `clkbuf_16` cells with 24 registers each. DRC,
-goals, faults and record had not ended when the run was stopped. The ECO
-stage now times its input at tt and splits such a leaf in two; on
-route-11's routed database it listed these two leaves. Figures in the
-one-lane targets table are route-10's unless marked route-11.
+**Release 1.1 is commit `0a0cd37`, run route-10, signed off from an empty
+build folder** (runs/route_10.rst), with its release bars passed in its own
+build at `ca87360`. A metal-only ECO of release 1.1 starts from route-10's
+own databases, since its tree came from a register order that no later
+build repeats (runs/repeat_1.rst).
 
 Since release 1.1 these inputs of the one-lane stages changed:
 
@@ -117,18 +118,16 @@ outline). Since then the top file changed only by the lane define.
 
 ### mudgee_rob_lanes2, two lanes
 
-**Run lanes2-2 signed off the derivative on the flow content of
-`0b4d89f`: `make signoff-lanes2 THREADS=8` in a clean checkout of
-`1ceb8a9` ended SIGNOFF PASS for mudgee_rob_lanes2** (30 checks passed;
-frozen, rebuilt, levels and record not applicable), with the lock in place,
-and every project check on its `final.odb` passed. The checkout was begun
-with an empty build folder at `1136659` and moved forward with `git pull`;
-a stage is redone when its inputs' content changes, and runs/lanes2_2.rst
-gives the commit and thread count of each stage. Its `--record` gives the
-derivative's rows of runs/signoff.csv. The ECO stage has changed since, for
-the one-lane block; on lanes2-2's routed database its new step lists no
-clock leaf (worst clock pin slew 0.143 ns at tt). The build was started
-again at `77eea9d` for release 1.2 and had not ended at this commit. Every
+**Run lanes2-2 is release 1.2's derivative build: `make signoff-lanes2
+THREADS=8` on the flow content of `77eea9d` ended SIGNOFF PASS for
+mudgee_rob_lanes2** (30 checks passed; frozen, rebuilt, levels and record
+not applicable), and every project check on its `final.odb` passed. An
+earlier sign-off of the same build on the flow content of `0b4d89f` had
+passed with the same figures: the ECO stage's leaf split, new at
+`77eea9d`, lists no leaf on this database. The checkout was begun with an
+empty build folder at `1136659` and moved forward with `git pull`, and
+runs/lanes2_2.rst gives the commit and thread count of each stage. Its
+`--record` gives the derivative's rows of runs/signoff.csv. Every
 derivative figure below is from lanes2-2 unless marked.
 
 - Lane choice: both lane counts pass every bench run, and the bench
@@ -159,7 +158,8 @@ derivative figure below is from lanes2-2 unless marked.
   and -0.075 ns and the capture rule's worst margins at +0.124 and
   +0.017 ns at ss and ff. The clock pin slew at tt is 142.97 ps.
 - ECO: one round, every figure clean (setup +0.129 ns at ss, hold
-  +0.042 ns at ff, no pin over the slew limit).
+  +0.042 ns at ff, no pin over the slew limit, no clock leaf over the pin
+  slew limit at tt).
 - Scan: five clk_core chains of 1,177 or 1,178 flops and one chain on each
   other domain (1,200, 103 and 122 flops), by the longest-chain rule.
 
@@ -167,14 +167,14 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| release 1.2 | open: both designs' builds at `77eea9d` had passed their ECO stages but not ended their sign-off runs at this commit (above); next `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` in their checkouts, which go on from the views and from the sign-off, then `--release` for each in its build, runs/signoff.csv from those runs and this README's figures |
-| clock pin slew at tt, one lane | open at this commit: 156.54 ps in route-11 at `0b4d89f`, on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`); the ECO stage splits them from `77eea9d`, and the ECO's own timing at tt read 0.146 ns after the split, not yet judged by sign-off. The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps. Route-10 read 144.09 ps with the tree builder's leaves |
-| clk_core insertion margin | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two |
-| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`; route-11 at `0b4d89f` 0 pins). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
+| release 1.2 | signed off: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Open: neither build was begun from an empty folder at that commit, and the two designs ran in two checkouts rather than side by side in one. A clean checkout of `4d0d64c` with an empty build folder was started with `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` side by side; it had not ended at this commit |
+| clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
+| clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two at ss. At one lane the leaf split raised the unscheduled skew at ss from 0.455 to 0.532 ns (at most 0.7): the latest ordinary registers now sit on the far half of a split leaf, `clk_core_south_1_2_2_leaf_2_split` (runs/route_11.rst) |
+| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-11 worst 0.481 ns at bank 1's `addr1[3]`, lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
 | antennas | closed: 0 nets in route-10, route-11 and lanes2-2. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
 | ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid |
 | data-flow placement in the south region (one lane) | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt). But the output FIFO sits about 800 um west of the DAC pins on the east edge. Unit fences (run place-7) cost 6.6 ns before repair (place-8), and port buffers fixed at their pins (run place-10) moved the FIFO only 19 um. The derivative's FIFO lies at the east edge |
-| long met1 and met2 runs | open on both designs: met1 and met2 carry 41% and 34% of lanes2-2's routed wire (1.667 and 1.370 m of 4.084 m) and met4 5%, as in route-10. The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
+| long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 33% and 4.7% of route-11's routed wire (1.317, 1.077 and 0.150 m of 3.215 m) and 41%, 34% and 4.7% of lanes2-2's (1.667, 1.370 and 0.192 m of 4.084 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
 | surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
 | repeated code | flow/macro_repeaters.tcl repeats its filter of slow loads in its two procedures, and flow/cts.tcl a seven-line leaf-buffer block three times; a shared procedure would change the inputs of the tree and ECO stages of both release builds, so it waits for the next change to those stages |
@@ -183,72 +183,53 @@ derivative figure below is from lanes2-2 unless marked.
 
 ### mudgee_rob
 
-Bench and layout figures come from run route-10, release 1.1 (commit
-`0a0cd37`): the whole sign-off run in `build/signoff/full` of its checkout,
-recorded in runs/signoff.csv, and the project's own checks on the same
-`final.odb` with its extracted SPEF. The whole CI command passed in a clean
-clone of commit `1dc50ff`. Every figure on a path through the SRAMs rests
-on their typical-only timing view and is an estimate. The figures of
-route-11's final database at `0b4d89f`, release 1.2's one-lane build before
-the leaf split, follow the table.
+Figures from run route-11, release 1.2 (the flow content of `77eea9d`): its
+sign-off run in `build/signoff/full` of its checkout, recorded in
+runs/signoff.csv, and the project's own checks on the same `final.odb` with
+its extracted SPEF. Route-10's figures (release 1.1, `0a0cd37`) follow in
+the last column. Every figure on a path through the SRAMs rests on their
+typical-only timing view and is an estimate.
 
-| target | limit | result | run |
+| target | limit | route-11 | route-10 |
 |---|---|---|---|
-| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | route-10 |
-| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | route-10 |
-| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | route-10 |
-| two-lane build (`make bench-lanes2`) | every run passes | 12 of 12 | CI at `1dc50ff` |
-| line and branch coverage | at least 90% | 99.57% and 99.29% | route-10 |
-| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | route-10 |
-| descriptor queue proofs (`make formal-descriptor`) | every task as expected | pass | CI at `1dc50ff` |
-| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | route-10 |
-| utilization before the tree and repair | 48% within one point | 47.8% | route-8 (the same placement) |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.567, +4.156, +4.693 ns | route-10 |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.270, +0.099, +0.036 ns | route-10 |
-| setup and hold slack, shift, worst | 0 or more | +20.359, +0.036 ns | route-10 |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.346, 1.330 ns | route-10, scripts/check_skew.tcl |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.541, 0.230 ns | route-10 |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.877 and 0.118 ns | route-10 |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.227, +0.117 ns | route-10 |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.013, +0.001 ns | route-10 |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.164, +0.052 ns worst | route-10 |
-| clock pin slew at tt | at most 150 ps | 144.09 ps | route-10 |
-| port skew | at most 0.5 ns (1.5 in shift) | 0.197 ns (0.312 ns in shift) | route-10 |
-| hold buffers | at most 8% of cell area | 0.14% (91 cells) | route-10, scripts/check_hold_area.tcl |
-| slew at ss | at most 0.5 ns | 0 pins over, worst 0.467 ns | route-10 |
-| capacitance and fanout | within the limits | pass | route-10 |
-| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | route-10 |
-| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | route-10 |
-| equivalence, gate-level runs, crossings | pass | pass | route-10 |
-| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.33% (5.95 mV, the worse rail) | route-10 |
-| power on the workload run, tt, with 4 mW for each SRAM | reported | 134.5 mW | route-10 |
-| scan shift through all eight chains, final netlist | every bit | 29,312 bits, none wrong | route-10, scripts/scan_shift.sh |
-| no control output unknown after each reset (Icarus) | none | 50 checks pass | route-10, scripts/reset_xcheck.sh |
-| floorplan and scan rules | every rule | pass | route-10, scripts/check_floorplan.tcl |
-
-Route-11 at `0b4d89f` (runs/route_11.rst), where it differs: the skew
-check on `final.odb` with the views' SPEF, the ECO stage's own figures,
-and the sign-off run that was stopped after `clocks` failed.
-
-| target | limit | result |
-|---|---|---|
-| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.394, 1.342 ns |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.455, 0.190 ns |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.852 and 0.078 ns |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.304, +0.129 ns |
-| `sram_write` offset, ss and ff | 0 within 0.25 | -0.095, -0.032 ns |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.127, +0.048 ns worst (banks 2 and 3) |
-| clock pin slew at tt (sign-off and the skew check) | at most 150 ps | 156.54 ps, 48 pins over (fails) |
-| setup at ss and hold at ff after the ECO, extracted | 0 or more | +0.478, +0.045 ns |
-| slew at ss (sign-off) | at most 0.5 ns | 0 pins over |
-| other sign-off checks that ended | pass | pass (DRC, goals, faults and record not ended) |
-| hold buffers, scan shift, reset X check, floorplan check | as route-10 | not run on this database |
+| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | 1.000 |
+| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | 32.048 |
+| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | the same |
+| line and branch coverage | at least 90% | 99.57% and 99.29% | the same |
+| mutants caught | at least 85%, 70% of control | 29 of 30, 20 of 20 | the same |
+| cells at synthesis, buffers and ties aside | at most 76,000 | 47,633 (49,746 in all) | the same |
+| utilization before the tree and repair | 48% within one point | 47.8% | 47.8% (route-8) |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.477, +3.733, +4.433 ns | +0.567, +4.156, +4.693 ns |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.241, +0.094, +0.041 ns | +0.270, +0.099, +0.036 ns |
+| setup and hold slack, shift, worst | 0 or more | +19.571, +0.041 ns | +20.359, +0.036 ns |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.394, 1.341 ns | 3.346, 1.330 ns |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.532, 0.245 ns | 0.541, 0.230 ns |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.852 and 0.078 ns | at most 1.877 and 0.118 ns |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.300, +0.127 ns | +0.227, +0.117 ns |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.098, -0.033 ns | -0.013, +0.001 ns |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.127, +0.048 ns worst (banks 2 and 3) | +0.164, +0.052 ns |
+| clock pin slew at tt | at most 150 ps | 146.0 ps | 144.09 ps |
+| port skew | at most 0.5 ns (1.5 in shift) | 0.129 ns (0.301 ns in shift) | 0.197 ns (0.312 ns in shift) |
+| hold buffers | at most 8% of cell area | 0.17% (115 cells) | 0.14% (91 cells) |
+| slew at ss | at most 0.5 ns | 0 pins over, worst 0.481 ns | 0 pins over, worst 0.467 ns |
+| capacitance and fanout | within the limits | pass | pass |
+| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | 0, 0, 0 |
+| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | pass |
+| equivalence, gate-level runs, crossings | pass | pass | pass |
+| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.32% (5.79 mV, VSS) | 0.33% (5.95 mV) |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 132.7 mW | 134.5 mW |
+| cell area and wire | reported | 608,425 um2, 3.215 m | 611,215 um2, 3.199 m |
+| scan shift through all eight chains, final netlist | every bit | 27,824 bits, none wrong (chains of 1,138, 600, 71 and 122 flops) | 29,312 bits, none wrong (its other chains) |
+| no control output unknown after each reset (Icarus) | none | 50 checks pass | 50 checks pass |
+| floorplan and scan rules | every rule | pass | pass |
+| two-lane build (`make bench-lanes2`), descriptor queue proofs (`make formal-descriptor`) | pass | pass in CI | pass in CI |
 
 ### mudgee_rob_lanes2
 
-Figures from run lanes2-2, on the flow content of `0b4d89f`: its sign-off
-run in `build/lanes2/signoff/full` of its checkout at `1ceb8a9`, recorded in
-runs/signoff.csv under the derivative's name, and the project's own checks
+Figures from run lanes2-2, on the flow content of `77eea9d`: its sign-off
+run in `build/lanes2/signoff/full` of its checkout at `003b300`, recorded in
+runs/signoff.csv under the derivative's name (the same figures as its
+earlier sign-off at `1ceb8a9`), and the project's own checks
 that `make signoff-lanes2` ran on the same `final.odb` with its extracted
 SPEF. Figures on a path through the SRAMs are estimates, as for one lane.
 
@@ -314,7 +295,8 @@ derivative's synthesis, floorplan and early run, which take about one thread
 each. At commit `c0ea0ec` it passed in a clean clone with an empty HOME
 (`.ci/run`, 8 threads) in 1,147 s (19 minutes), against CI's limit of 180
 minutes. The times below are those that scripts/ci.sh printed in that run.
-The run at `1dc50ff`, without the derivative's early run, took 3,295 s. A
+The run at `1dc50ff`, without the derivative's early run, took 3,295 s. CI's run of commit `003b300`, with the derivative's
+early run, passed in 1,072 s. A
 later dry run in a clean clone of `e789689`, on a machine that two flow
 builds shared, passed in 1,210 s.
 
