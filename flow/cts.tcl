@@ -380,6 +380,21 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# Drive a cluster of clock pins from a new clkbuf_16 at its centre
+# The new net and the buffer are made in that order, as at every leaf, so
+# that a tree built from the same placement gives the same names and handles.
+proc leaf_buffer {net_name buffer_name cluster input} {
+    set leaf_net [clock_net $net_name]
+    set leaf [place_cell $buffer_name sky130_fd_sc_hd__clkbuf_16 {*}[centroid $cluster]]
+    foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $input
+    [$leaf findITerm X] connect $leaf_net
+    return $leaf
+}
+
 # Width plus height of the box around a set of pins
 proc cluster_spread {iterms} {
     set xs {}
@@ -444,14 +459,7 @@ foreach gate $gates {
             continue
         }
         set label [string map {\\ "" [ "" ] "" / _ . _} [$net getName]]
-        set leaf_net [clock_net ${label}_leaf]
-        set leaf [place_cell ${label}_leaf_buffer sky130_fd_sc_hd__clkbuf_16 {*}[centroid $cluster]]
-        foreach iterm $cluster {
-            $iterm disconnect
-            $iterm connect $leaf_net
-        }
-        [$leaf findITerm A] connect $net
-        [$leaf findITerm X] connect $leaf_net
+        leaf_buffer ${label}_leaf ${label}_leaf_buffer $cluster $net
         incr index
     }
     puts [format "cts: %-40s %4d registers, %d clusters" [string map {\\ ""} [$gate getName]] [llength $registers] [llength $clusters]]
@@ -672,14 +680,7 @@ set cluster_size 24
 set cluster_span [dbu 180]
 set index 0
 foreach cluster [split_cluster $north_sinks] {
-    set leaf_net [clock_net clk_core_north_$index]
-    set leaf [place_cell clk_core_north_${index}_buffer sky130_fd_sc_hd__clkbuf_16 {*}[centroid $cluster]]
-    foreach iterm $cluster {
-        $iterm disconnect
-        $iterm connect $leaf_net
-    }
-    [$leaf findITerm A] connect $parking
-    [$leaf findITerm X] connect $leaf_net
+    leaf_buffer clk_core_north_$index clk_core_north_${index}_buffer $cluster $parking
     incr index
 }
 puts "cts: [llength $north_sinks] sinks north of the south row in $index clusters"
@@ -782,14 +783,7 @@ dict for {key group} $south_groups {
     set label [$tap getName]
     set index 0
     foreach cluster [split_cluster $group] {
-        set leaf_net [clock_net ${label}_leaf_$index]
-        set leaf [place_cell ${label}_leaf_${index}_buffer sky130_fd_sc_hd__clkbuf_16 {*}[centroid $cluster]]
-        foreach iterm $cluster {
-            $iterm disconnect
-            $iterm connect $leaf_net
-        }
-        [$leaf findITerm A] connect $tap
-        [$leaf findITerm X] connect $leaf_net
+        leaf_buffer ${label}_leaf_$index ${label}_leaf_${index}_buffer $cluster $tap
         incr index
     }
     dict set leaf_taps $tap $index

@@ -15,6 +15,37 @@
 # point that halves that way, and moves the slow loads of the net that
 # straddle the same macro onto it. The repair that follows sizes it.
 
+# Load pins that a slew report holds over the limit
+# Each is the input pin of a cell that is no diode, on a signal net that
+# carries no clock, with a driver that is no macro and whose name does not
+# match skip. Each comes as its timing pin, database pin, net and driver,
+# in the order of the pins' names.
+proc slow_loads {report caller {skip ""}} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set loads {}
+    foreach name [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} $text]] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} { error "$caller: no database pin for $name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        if {$skip ne "" && [string match $skip [[$driver getInst] getName]]} continue
+        if {[llength [get_pins -quiet -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "is_clock==1"]] > 0} continue
+        lappend loads [list $pin $iterm $net $driver]
+    }
+    return $loads
+}
+
 proc macro_repeaters {master report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -28,26 +59,10 @@ proc macro_repeaters {master report} {
         if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
     }
     if {[llength $macros] == 0} { error "macro_repeaters: no macro in the design" }
-    # Load pins over the limit, as the report names them
-    set text [read [open $report]]
-    set slow [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} $text]]
     # Group the slow loads by net and by the way round a macro
     set groups {}
-    foreach name $slow {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[string match *diode* [[$inst getMaster] getName]]} continue
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        if {$iterm eq "NULL"} { error "macro_repeaters: no database pin for $name" }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-        if {[llength [get_pins -quiet -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "is_clock==1"]] > 0} continue
+    foreach load [slow_loads $report macro_repeaters] {
+        lassign $load pin iterm net driver
         lassign [$driver getAvgXY] ok dx dy
         lassign [$iterm getAvgXY] ok lx ly
         foreach box $macros {
@@ -127,27 +142,12 @@ proc path_repeaters {master report} {
                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         }
     }
-    set text [read [open $report]]
-    set slow [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*\(VIOLATED\))} $text]]
 
-    # Group the slow loads by net
+    # Group the slow loads by net, leaving out those that a repeater of
+    # this session drives
     set groups {}
-    foreach name $slow {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[string match *diode* [[$inst getMaster] getName]]} continue
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        if {$iterm eq "NULL"} { error "path_repeaters: no database pin for $name" }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
-            || [string match eco_*repeater* [[$driver getInst] getName]]} continue
-        if {[llength [get_pins -quiet -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "is_clock==1"]] > 0} continue
+    foreach load [slow_loads $report path_repeaters eco_*repeater*] {
+        lassign $load pin iterm net driver
         dict lappend groups [$net getName] [list $pin $iterm $driver]
     }
 

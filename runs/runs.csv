@@ -69,3 +69,4 @@ tree-1,2026-12-25,a6577d6 (report scripts on the tree and final databases of lan
 cts-4,2026-12-25,1e0516a (working copies of flow/cts.tcl on lanes2-1's placement and route-11's; 4 threads; trials stopped after the units),clock trees,-0.175,,,,,,two lanes and one: clk_core insertion 3.420 and 3.416 ns and skew 0.432 and 0.441 ns at ss on the tree databases (lanes2-1 4.301 and 0.884); offsets and capture rule pass at ss and ff; hold cells 0.08% and 0.13% (runs/cts_4.rst)
 route-11,2026-12-25,77eea9d flow content (clean checkout begun at 1057958; placement 8 threads; tree and global route at eddcf17 6 threads; detailed route at 93b7692 7 threads; ECO at 77eea9d 7 threads; finish and views at 77eea9d 7 threads with the tt and ff views at 1 thread; sign-off at 003b300 -j 7; --release at 4d0d64c -j 7),"GDS, whole sign-off and release bars",0.477,0,0.041,0,0,608425,"one lane; SIGNOFF PASS (29 passed) with every project check, then --release SIGNOFF PASS (30 passed, record 21 of 21); clk_core insertion 3.394 ns and skew 0.532 ns at ss; clock pin slew at tt 146.0 ps after the ECO split two south leaves (156.54 ps at 0b4d89f); 0 slew pins at ss (worst 0.481 ns); IR drop 0.32%; power 132.7 mW (runs/route_11.rst)"
 lanes2-2,2026-12-25,"77eea9d flow content (clean checkout begun at 1136659; placement 8 threads; tree and global route at eddcf17 8 threads; detailed route at 93b7692 8 threads; ECO again at 77eea9d, finish, views and make signoff-lanes2 at 003b300, 8 threads; --release at 4d0d64c -j 8; an earlier sign-off at 1ceb8a9 on the content of 0b4d89f passed with the same figures)","GDS, whole sign-off and release bars",0.127,0,0.035,0,0,829403,"two lanes; SIGNOFF PASS (30 passed) with every project check, then --release SIGNOFF PASS (31 passed, record 21 of 21); clk_core insertion 3.434 ns and skew 0.508 ns at ss; clock pin slew at tt 142.97 ps; 0 slew pins at ss (worst 0.439 ns); IR drop 0.39%; power 159.0 mW (runs/lanes2_2.rst)"
+refactor-1,2026-12-25,working copy of this commit (flow/cts.tcl leaf_buffer and flow/macro_repeaters.tcl slow_loads) on copies of route-11's 4_place.odb (6 threads) and 6_2_route.odb (7 threads),clock trees and ECO,0.478,,0.045,,,,"one lane; 5_cts.odb, 7_eco_round_1.odb and 7_eco.odb equal route-11's byte for byte; the same path repeater at (825.24, 146.377) um (runs/refactor_1.rst)"

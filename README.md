@@ -177,7 +177,7 @@ derivative figure below is from lanes2-2 unless marked.
 | long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 33% and 4.7% of route-11's routed wire (1.317, 1.077 and 0.150 m of 3.215 m) and 41%, 34% and 4.7% of lanes2-2's (1.667, 1.370 and 0.192 m of 4.084 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
 | size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
 | surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
-| repeated code | flow/macro_repeaters.tcl repeats its filter of slow loads in its two procedures, and flow/cts.tcl a seven-line leaf-buffer block three times; a shared procedure would change the inputs of the tree and ECO stages of both release builds, so it waits for the next change to those stages |
+| repeated code | closed in the flow: the leaf block of flow/cts.tcl and the slow-load filter of flow/macro_repeaters.tcl are one procedure each (`leaf_buffer`, `slow_loads`) since release 1.2. On route-11's databases at its thread counts, the changed tree stage and ECO stage wrote databases equal to route-11's byte for byte (run refactor-1, runs/refactor_1.rst); the derivative was not run with them. The stamps redo both stages in a build of a later commit. What `duplicates` still lists in the flow is alike in shape alone: the antenna loops of the detailed route and ECO stages, and two fault targets in flow/flow.mk |
 
 ## Targets against results
 
