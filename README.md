@@ -46,9 +46,11 @@ empty at an earlier commit and moved forward with `git pull`, and a stage
 is redone when its inputs' content changes, so every stage ran on the
 content that its record names. The two designs were built in two checkouts,
 not side by side in one. A clean checkout of `4d0d64c` with an empty build
-folder was started with both designs side by side to close that, and had
-not ended at this commit. Release 1.1 (`0a0cd37`, run route-10) was the
-last one-lane release built from an empty folder.
+folder was started with both designs side by side to close that (`make
+signoff THREADS=7` and `make signoff-lanes2 THREADS=8`): at this commit the
+one-lane build had ended detailed route with 0 markers and was in its ECO
+stage, and the derivative was in global route. Release 1.1 (`0a0cd37`, run
+route-10) was the last one-lane release built from an empty folder.
 
 The derivative's clk_core tree missed its limits in run lanes2-1 because of
 its trunk, one crowded tap and the tree builder's depth (run tree-1,
@@ -167,7 +169,7 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| release 1.2 | signed off: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Open: neither build was begun from an empty folder at that commit, and the two designs ran in two checkouts rather than side by side in one. A clean checkout of `4d0d64c` with an empty build folder was started with `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` side by side; it had not ended at this commit |
+| release 1.2 | signed off: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Open: neither build was begun from an empty folder at that commit, and the two designs ran in two checkouts rather than side by side in one. A clean checkout of `4d0d64c` with an empty build folder was started with `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` side by side; at this commit the one-lane build was in its ECO stage (detailed route ended with 0 markers) and the derivative in global route, and both go on from there when run again in that checkout. That checkout stays at `4d0d64c`, whose tree and ECO scripts are those of release 1.2 |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
 | clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two at ss. At one lane the leaf split raised the unscheduled skew at ss from 0.455 to 0.532 ns (at most 0.7): the latest ordinary registers now sit on the far half of a split leaf, `clk_core_south_1_2_2_leaf_2_split` (runs/route_11.rst) |
 | slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-11 worst 0.481 ns at bank 1's `addr1[3]`, lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
@@ -291,14 +293,16 @@ Every stage runs at 8 threads unless you set `THREADS`. The test command is
 `make ci`, which runs scripts/ci.sh. It makes each target in a make of its
 own and prints the target's time. The bench and proof targets run one after
 another, and then the one-lane flow and its checks run beside the
-derivative's synthesis, floorplan and early run, which take about one thread
-each. At commit `c0ea0ec` it passed in a clean clone with an empty HOME
-(`.ci/run`, 8 threads) in 1,147 s (19 minutes), against CI's limit of 180
-minutes. The times below are those that scripts/ci.sh printed in that run.
-The run at `1dc50ff`, without the derivative's early run, took 3,295 s. CI's run of commit `003b300`, with the derivative's
-early run, passed in 1,072 s. A
-later dry run in a clean clone of `e789689`, on a machine that two flow
-builds shared, passed in 1,210 s.
+derivative's synthesis, floorplan and early run, which take about one
+thread each. At commit `c0ea0ec` it passed in a clean clone with an empty
+HOME (`.ci/run`, 8 threads) in 1,147 s (19 minutes), against CI's limit of
+180 minutes. The times below are those that scripts/ci.sh printed in that
+run. The run at `1dc50ff`, without the derivative's early run, took 3,295
+s. CI's run of commit `003b300`, with the derivative's early run, passed in
+1,072 s. A dry run of `.ci/run` in a clean clone of `86df995` with an empty
+HOME passed in 1,248 s while two flow builds shared the machine. A later
+dry run in a clean clone of `e789689`, on a machine that two flow builds
+shared, passed in 1,210 s.
 
 | target | what it judges | time (s) |
 |---|---|---|
