@@ -115,7 +115,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n
 # launches it, with latency ignored, and its hold is not checked. Gray
 # pointer bits then arrive within one source cycle of each other.
 
-# Bound the ingress write pointer and storage-side reset
+# Bound the ingress write pointer and flush
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_stor] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_stor] -to [get_clocks clk_core]
 
@@ -135,7 +135,7 @@ set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_core]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
-# Bound the register acknowledge
+# Bound the register acknowledge and the core reset's flag on clk_reg
 set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 

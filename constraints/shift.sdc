@@ -125,7 +125,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_stor_n rst_dac_n rst_reg_n
 # ignored, and its hold is not checked, because the functional paths between
 # domains stay live while scan enable is low.
 
-# Bound the ingress write pointer and storage-side reset
+# Bound the ingress write pointer and flush
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_stor] -to [get_clocks scan_core]
 set_false_path -hold -from [get_clocks scan_stor] -to [get_clocks scan_core]
 
@@ -145,7 +145,7 @@ set_false_path -hold -from [get_clocks scan_dac] -to [get_clocks scan_core]
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_reg] -to [get_clocks scan_core]
 set_false_path -hold -from [get_clocks scan_reg] -to [get_clocks scan_core]
 
-# Bound the register acknowledge
+# Bound the register acknowledge and the core reset's flag on clk_reg
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks scan_core] -to [get_clocks scan_reg]
 set_false_path -hold -from [get_clocks scan_core] -to [get_clocks scan_reg]
 

@@ -52,6 +52,10 @@ module mudgee_rob #(
   logic         stor_rst_n;
   logic         dac_rst_n;
   logic         reg_rst_n;
+  logic         core_edge_rst_n;
+  logic         core_sync_rst_n;
+  logic         stor_edge_rst_n;
+  logic         stor_sync_rst_n;
 
   // Control and registers
   logic         prime;
@@ -164,6 +168,30 @@ module mudgee_rob #(
     .rst_out_n (dac_rst_n)
   );
 
+  // Take the core and storage resets again at their clock edges.
+  // The write side of each asynchronous FIFO, and the logic that feeds it,
+  // resets on these, so that nothing it writes changes between edges while
+  // the FIFO's read side runs on (the specification, Reset of one domain).
+  // Each follows its domain reset by two edges as it asserts and as it is
+  // released; test mode passes the reset port as the synchronizers do.
+  rob_sync core_reset_edges (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_edge_rst_n)
+  );
+
+  assign core_sync_rst_n = test_mode ? rst_core_n : core_edge_rst_n;
+
+  rob_sync stor_reset_edges (
+    .clk   (clk_stor),
+    .rst_n (1'b1),
+    .d     (stor_rst_n),
+    .q     (stor_edge_rst_n)
+  );
+
+  assign stor_sync_rst_n = test_mode ? rst_stor_n : stor_edge_rst_n;
+
   rob_reset_sync reg_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
@@ -230,9 +258,9 @@ module mudgee_rob #(
   rob_ingress ingress (
     .clk_stor        (clk_stor),
     .rst_stor_n      (stor_rst_n),
+    .rst_stor_sync_n (stor_sync_rst_n),
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
-    .test_mode       (test_mode),
     .stor_tdata      (stor_tdata),
     .stor_tvalid     (stor_tvalid),
     .stor_tlast      (stor_tlast),
@@ -375,7 +403,7 @@ module mudgee_rob #(
 
   rob_farrow #(.LANES(LANES)) farrow (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_sync_rst_n),
     .scan_en     (scan_en),
     .playing     (playing),
     .dac_hold    (dac_hold),
@@ -408,6 +436,7 @@ module mudgee_rob #(
   rob_outfifo #(.LANES(LANES)) outfifo (
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
+    .rst_core_sync_n (core_sync_rst_n),
     .clk_dac         (clk_dac),
     .rst_dac_n       (dac_rst_n),
     .playing         (playing),

@@ -40,6 +40,8 @@ module rob_farrow #(
   assign stall = stage_valid[7] & (pairs_held >= 6'd16);
 
   // Track a run through the stages
+  // rst_n is the core reset taken at clk_core edges, so pair_valid, and the
+  // output FIFO's write that it enables, change only at edges.
   // Entries still in the pipeline are dropped when playing stops or the DAC
   // side holds, because the output FIFO takes no entry then.
   assign flush = ~playing | dac_hold;

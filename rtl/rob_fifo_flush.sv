@@ -6,6 +6,7 @@ module rob_fifo_flush #(
 ) (
   input  logic                 write_clk,
   input  logic                 write_rst_n,
+  input  logic                 write_sync_rst_n,
   input  logic                 write_enable,
   input  logic [WIDTH-1:0]     write_data,
   output logic [ADDR_BITS:0]   write_fill,
@@ -39,7 +40,11 @@ module rob_fifo_flush #(
   endfunction
 
   logic                    write_need;
+  logic                    write_flush;
+  logic                    write_flush_next;
   logic                    write_ack;
+  logic                    write_ack_next;
+  logic                    write_run_next;
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_sync;
@@ -62,53 +67,81 @@ module rob_fifo_flush #(
   logic [WIDTH-1:0]        storage [DEPTH];
 
   // Bring the read side state to the write clock
+  // Every write side flop but the flush request takes the write reset at
+  // write_clk edges (write_sync_rst_n). The read side keeps running through
+  // a write reset, and the pointer, the words and the control that moves
+  // them then change together, at an edge, so that no pointer advances past
+  // a word that was not written whole.
   rob_sync #(.WIDTH(POINTER_BITS)) read_pointer_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (write_sync_rst_n),
     .d     (read_gray),
     .q     (read_gray_sync)
   );
 
   rob_sync #(.WIDTH(2)) read_state_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (write_sync_rst_n),
     .d     ({read_request, read_run}),
     .q     ({read_request_sync, read_run_sync})
   );
 
-  // Write side flush states: need, ack, wait (no flag) and run.
+  // Write side flush states: flush, ack, wait (no flag) and run.
   // A write reset leaves the pointer as it is and asks the reader for a
   // flush; the pointer is cleared only once the reader has stopped, so the
   // reader never sees it move back.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_need <= 1'b1;
-      write_ack <= 1'b0;
-      write_run <= 1'b0;
-    end else if (write_need) begin
+  always_comb begin
+    write_flush_next = write_flush;
+    write_ack_next = write_ack;
+    write_run_next = write_run;
+    if (write_flush) begin
       if (read_request_sync) begin
-        write_need <= 1'b0;
-        write_ack <= 1'b1;
+        write_flush_next = 1'b0;
+        write_ack_next = 1'b1;
       end
     end else if (write_ack) begin
       if (!read_request_sync && read_gray_sync == '0) begin
-        write_ack <= 1'b0;
+        write_ack_next = 1'b0;
       end
     end else if (write_run) begin
       if (read_request_sync) begin
-        write_run <= 1'b0;
-        write_ack <= 1'b1;
+        write_run_next = 1'b0;
+        write_ack_next = 1'b1;
       end
     end else if (read_request_sync) begin
-      write_ack <= 1'b1;
+      write_ack_next = 1'b1;
     end else if (read_run_sync) begin
-      write_run <= 1'b1;
+      write_run_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_sync_rst_n) begin
+    if (!write_sync_rst_n) begin
+      write_flush <= 1'b1;
+      write_ack <= 1'b0;
+      write_run <= 1'b0;
+    end else begin
+      write_flush <= write_flush_next;
+      write_ack <= write_ack_next;
+      write_run <= write_run_next;
+    end
+  end
+
+  // Ask the reader for a flush as the write reset asserts.
+  // The request follows the flush state, and the write reset sets it at
+  // once, so the reader stops as early as it would for an asynchronous
+  // reset while the write side still runs to the edge that resets it.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_need <= 1'b1;
+    end else begin
+      write_need <= !write_sync_rst_n || write_flush_next;
     end
   end
 
   assign write_open = write_run && !read_request_sync;
   assign write_fill = write_binary - gray_to_binary(read_gray_sync);
-  assign write_clear = read_request_sync && (write_need || write_run);
+  assign write_clear = read_request_sync && (write_flush || write_run);
   assign write_accept = write_enable && write_open && write_fill != POINTER_BITS'(DEPTH);
   assign write_next = write_binary + 1'b1;
 

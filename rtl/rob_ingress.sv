@@ -3,9 +3,9 @@
 module rob_ingress (
   input  logic         clk_stor,
   input  logic         rst_stor_n,
+  input  logic         rst_stor_sync_n,
   input  logic         clk_core,
   input  logic         rst_core_n,
-  input  logic         test_mode,
 
   input  logic [63:0]  stor_tdata,
   input  logic         stor_tvalid,
@@ -47,7 +47,6 @@ module rob_ingress (
   localparam int SINGLE_BIT = 128;
 
   // Storage side
-  logic                  ready_rst_n;
   logic                  beat_valid;
   logic [63:0]           beat_data;
   logic                  beat_last;
@@ -99,8 +98,11 @@ module rob_ingress (
   logic                  stage_ready;
 
   // Register the stream
-  always_ff @(posedge clk_stor or negedge rst_stor_n) begin
-    if (!rst_stor_n) begin
+  // The storage side's logic up to the FIFO takes the storage reset at
+  // clk_stor edges (rst_stor_sync_n), as the FIFO's write side does, so the
+  // entries that it writes change only at edges.
+  always_ff @(posedge clk_stor or negedge rst_stor_sync_n) begin
+    if (!rst_stor_sync_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= stor_tvalid && stor_tready;
@@ -115,16 +117,16 @@ module rob_ingress (
   // Track block boundaries across a core reset.
   // A core reset does not clear this flag, so after the flush the storage
   // side drops exactly the rest of the block that the reset cut.
-  always_ff @(posedge clk_stor or negedge rst_stor_n) begin
-    if (!rst_stor_n) begin
+  always_ff @(posedge clk_stor or negedge rst_stor_sync_n) begin
+    if (!rst_stor_sync_n) begin
       mid_block <= 1'b0;
     end else if (beat_valid) begin
       mid_block <= !beat_last;
     end
   end
 
-  always_ff @(posedge clk_stor or negedge rst_stor_n) begin
-    if (!rst_stor_n) begin
+  always_ff @(posedge clk_stor or negedge rst_stor_sync_n) begin
+    if (!rst_stor_sync_n) begin
       discarding <= 1'b0;
     end else if (!write_run) begin
       discarding <= mid_block;
@@ -138,8 +140,8 @@ module rob_ingress (
   assign entry_write = keep && (half_valid || beat_last);
   assign entry = {beat_last, !half_valid, beat_data, half_data};
 
-  always_ff @(posedge clk_stor or negedge rst_stor_n) begin
-    if (!rst_stor_n) begin
+  always_ff @(posedge clk_stor or negedge rst_stor_sync_n) begin
+    if (!rst_stor_sync_n) begin
       half_valid <= 1'b0;
     end else if (!write_run) begin
       half_valid <= 1'b0;
@@ -157,18 +159,16 @@ module rob_ingress (
   // Accept a beat only if every beat already accepted still fits
   assign committed = write_fill + {3'b000, beat_valid} + {3'b000, stor_tready};
 
-  // Drop the ready flag with either reset.
-  // The core side's flush request needs two clk_stor edges to arrive, so the
-  // core reset clears the flag directly and is released in clk_stor here.
-  rob_reset_sync ready_reset (
-    .clk       (clk_stor),
-    .rst_in_n  (rst_stor_n && rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (ready_rst_n)
-  );
-
-  always_ff @(posedge clk_stor or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Drop the ready flag at once with the storage reset.
+  // A core reset reaches the flag only through the FIFO: the write side sees
+  // the core side's flush request through its synchronizer, write_open
+  // falls, and the flag falls at the next clk_stor edge. The flag thus
+  // changes only at clk_stor edges while the storage side runs, and the
+  // source and beat_valid agree on every beat, so mid_block stays true to
+  // the stream. Beats taken after the core reset fell are flushed or
+  // dropped, and the rest of their block is discarded after the flush.
+  always_ff @(posedge clk_stor or negedge rst_stor_n) begin
+    if (!rst_stor_n) begin
       stor_tready <= 1'b0;
     end else begin
       stor_tready <= write_open && committed < 4'd8;
@@ -178,6 +178,7 @@ module rob_ingress (
   rob_fifo_flush #(.WIDTH(ENTRY_BITS), .ADDR_BITS(3)) fifo (
     .write_clk    (clk_stor),
     .write_rst_n  (rst_stor_n),
+    .write_sync_rst_n (rst_stor_sync_n),
     .write_enable (entry_write),
     .write_data   (entry),
     .write_fill   (write_fill),

@@ -5,6 +5,7 @@ module rob_outfifo #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_core_sync_n,
   input  logic         clk_dac,
   input  logic         rst_dac_n,
 
@@ -50,6 +51,7 @@ module rob_outfifo #(
   rob_fifo_flush #(.WIDTH(32 * LANES), .ADDR_BITS(4)) fifo (
     .write_clk    (clk_core),
     .write_rst_n  (rst_core_n),
+    .write_sync_rst_n (rst_core_sync_n),
     .write_enable (pair_valid),
     .write_data   (pair_data),
     .write_fill   (write_fill),
@@ -131,16 +133,19 @@ module rob_outfifo #(
     end
   end
 
+  // The core side takes the core reset at clk_core edges (rst_core_sync_n),
+  // as the FIFO's write side does, since the fill that it reports holds the
+  // interpolator's writes.
   rob_sync #(.WIDTH(4)) underflow_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_core_sync_n),
     .d     (underflow_gray),
     .q     (underflow_gray_sync)
   );
 
   rob_sync empty_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_core_sync_n),
     .d     (dac_empty),
     .q     (dac_empty_sync)
   );
@@ -151,8 +156,8 @@ module rob_outfifo #(
   assign underflow_target[1] = underflow_target[2] ^ underflow_gray_sync[1];
   assign underflow_target[0] = underflow_target[1] ^ underflow_gray_sync[0];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       underflow_seen <= 4'd0;
       underflow_event <= 1'b0;
     end else if (!write_run) begin
@@ -167,8 +172,8 @@ module rob_outfifo #(
   end
 
   // Report fill, drain and hold on the core clock
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       fifo_fill <= 5'd0;
       fifo_drained <= 1'b0;
       dac_hold <= 1'b1;

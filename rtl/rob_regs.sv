@@ -74,6 +74,10 @@ module rob_regs #(
   localparam logic [15:0] KP_RESET = 16'h6000;
   localparam logic [15:0] KI_RESET = 16'h0400;
 
+  // Stored range of SETPOINT, in entries of the write side's count
+  localparam logic [4:0] SETPOINT_LOW = 5'd8;
+  localparam logic [4:0] SETPOINT_HIGH = 5'd12;
+
   // Register clock side
   logic        request_q;
   logic        write_q;
@@ -84,6 +88,7 @@ module rob_regs #(
   logic [7:0]  command_address;
   logic [31:0] command_wdata;
   logic        cross_ack_sync;
+  logic        core_running;
   logic        waiting;
 
   // Core clock side
@@ -127,6 +132,19 @@ module rob_regs #(
     .q     (cross_ack_sync)
   );
 
+  // See the core reset on the register clock.
+  // The flag falls as the core reset asserts and rises two clk_reg edges
+  // after the core has left reset. An acknowledge is taken only while it is
+  // high, so an acknowledge that the reset cut off, still held in the
+  // synchronizer, is never taken, and the request is carried out again
+  // after the reset.
+  rob_reset_sync core_running_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_running)
+  );
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       cross_request <= 1'b0;
@@ -138,7 +156,7 @@ module rob_regs #(
         reg_ack <= 1'b0;
       end
     end else if (waiting) begin
-      if (cross_ack_sync) begin
+      if (cross_ack_sync && core_running) begin
         cross_request <= 1'b0;
         waiting <= 1'b0;
         reg_ack <= 1'b1;
@@ -242,7 +260,15 @@ module rob_regs #(
         RATE: rate <= command_wdata[25:0] > 26'h2000000 ? 26'h2000000 : command_wdata[25:0];
         KP: kp <= command_wdata[15:0];
         KI: ki <= command_wdata[15:0];
-        SETPOINT: setpoint <= command_wdata[4:0];
+        SETPOINT: begin
+          if (command_wdata[4:0] < SETPOINT_LOW) begin
+            setpoint <= SETPOINT_LOW;
+          end else if (command_wdata[4:0] > SETPOINT_HIGH) begin
+            setpoint <= SETPOINT_HIGH;
+          end else begin
+            setpoint <= command_wdata[4:0];
+          end
+        end
         DEADLINE_MARGIN: begin
           if (command_wdata[6:0] < 7'd18) begin
             margin <= 7'd18;

@@ -50,15 +50,15 @@ reason = "Asserted asynchronously and released through the core domain's reset s
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.stage[1]"]
-to = ["ingress.ready_reset.stage"]
+to = ["regs.core_running_sync.stage"]
 modes = ["func"]
-reason = "The core reset clears the storage side's ready flag at once and is released on clk_stor through the ingress ready synchronizer."
+reason = "The core reset clears the register side's view of it at once, so no acknowledge that the reset cut off is taken, and is released on clk_reg through that flag's own synchronizer."
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_dac_n", "rst_reg_n", "rst_stor_n"]
 modes = ["shift"]
-reason = "In scan shift test_mode bypasses the reset synchronizers, so each reset port reaches its domain's flops directly, and rst_core_n also reaches the storage side's ready flag and its synchronizer. The tester holds every reset high while it shifts."
+reason = "In scan shift test_mode bypasses the reset synchronizers, so each reset port reaches its domain's flops directly, and rst_core_n also reaches the register side's synchronizer of the core reset. The tester holds every reset high while it shifts."
 
 [[crossing]]
 scheme = "qualified"
