@@ -153,6 +153,7 @@ class RunCase:
     words: dict = field(default_factory=dict)
     purpose: str = ""
     preamble: list = field(default_factory=list)
+    repeats: int = 1
 
 
 def session_config(scale_rate=True, **values):
@@ -270,7 +271,7 @@ def capacity_lanes2():
 
 def reset_core():
     rng = random.Random(21)
-    first = session_config(kp=0, ki=0, rate=0x1700000, setpoint=5, prime_cycles=600,
+    first = session_config(kp=0, ki=0, rate=0x1700000, setpoint=12, prime_cycles=600,
                            start_seq=0x00ABC000, start_ts=0x0000ABC00000)
     case = SessionCase(first, salt=0x41)
 
@@ -652,6 +653,77 @@ def restart_regs():
     return run
 
 
+def reset_ack():
+    """Register accesses cut by core resets, with no stream and the engine idle."""
+    return RunCase("reset_ack", "+test=reset_ack", [], watchdog_us=200, gap=0, seed=27,
+                   purpose="core resets across held register requests")
+
+
+def setpoint():
+    """Playback at the lowest and highest stored SETPOINT, written as 0 and 31."""
+    run = RunCase("setpoint", "+test=setpoint", [], watchdog_us=900, gap=10, seed=29,
+                  purpose="lowest and highest stored SETPOINT at RATIO 1.0, reset gains")
+    for number, (written, salt) in enumerate(((0, 0xE1), (31, 0xE2))):
+        start = 0x0D000000 + 0x100000 * number
+        config = session_config(setpoint=model.stored_value("SETPOINT", written),
+                                prime_cycles=1500, start_seq=start,
+                                start_ts=(BLOCK * start) & model.MASK48)
+        case = SessionCase(config, salt=salt)
+        blocks = 320 * LANES
+        for index in range(blocks):
+            case.send(index)
+        case.end_position = end_for(blocks - 1)
+        case.exact_pairs = 24
+        case.checks = CHECK_NO_UNDERFLOW
+
+        # INC at which production meets the DAC's rate
+        settled = round(config.rate * 78.75 / (LANES * 61.44))
+        case.events = [written, settled]
+        run.sessions.append(case)
+    run.words["settle_cycles"] = 1500 + 4 * LOOP_TIME_CONSTANT
+    run.words["ppm_reads"] = 128
+    return run
+
+
+# Core resets of the storage port run: the block whose beats place the fall,
+# the trials, and the blocks of the start after each reset
+READY_CARRIER = 2
+READY_TRIALS = 12
+READY_BLOCKS = 16
+
+
+def reset_ready():
+    """Core resets placed against the beats of a block, each followed by a start.
+
+    The cut start admits its first blocks in priming while the bench drops
+    rst_core_n near a beat of block READY_CARRIER. The start after the reset
+    must admit and play every block that follows the cut one.
+    """
+    cut_seq = 0x00F00000
+    cut_config = session_config(kp=0, ki=0, prime_cycles=4096, start_seq=cut_seq,
+                                start_ts=(BLOCK * cut_seq) & model.MASK48)
+    cut = SessionCase(cut_config, salt=0xE5)
+    for index in range(12):
+        cut.send(index)
+    cut.end_position = end_for(11)
+    cut.events = [READY_CARRIER, READY_TRIALS]
+    cut.sync(SYNC_MARK)
+
+    check_seq = 0x00F80000
+    check_config = session_config(kp=0, ki=0, prime_cycles=700, start_seq=check_seq,
+                                  start_ts=(BLOCK * check_seq) & model.MASK48)
+    check = SessionCase(check_config, salt=0xE6)
+    for index in range(READY_BLOCKS):
+        check.send(index)
+    check.end_position = BLOCK * (READY_BLOCKS - 4)
+    check.descriptor_slots = [check_config.block_seq(0) & 63,
+                              check_config.block_seq(READY_BLOCKS - 1) & 63]
+    run = RunCase("reset_ready", "+test=reset_ready", [cut, check], watchdog_us=800,
+                  gap=0, seed=31, repeats=READY_TRIALS,
+                  purpose="core resets against clk_stor edges and the beats of a block")
+    return run
+
+
 # Register map checks, from the model's register table
 CHECK_END = 0
 CHECK_READ = 1
@@ -663,7 +735,7 @@ STORE_TRIALS = {
     "RATE": (0xFFFFFFFF, 0x02000001, 0xFC000010, 0x01FFFFFF),
     "KP": (0xFFFF1234,),
     "KI": (0x0001ABCD,),
-    "SETPOINT": (0xFFFFFFE5,),
+    "SETPOINT": tuple(range(32)) + (0xFFFFFFE5, 0x2C, 0xFFFFFFFF),
     "DEADLINE_MARGIN": (0x0F, 0x10, 0x11, 0x12, 0x13, 0x30, 0x40, 0x41, 0xFFFFFF85, 0x7F),
     "PRIME_CYCLES": (0xABCD1234,),
     "START_SEQ": (0xDEADBEEF,),
@@ -692,7 +764,11 @@ def register_checks():
 
 
 RUNS = [workload, capacity, reset_core, reset_stor, reset_dac, reset_reg,
-        window_full, abandon, seq_wrap, dac_ppm, packets, restart_regs]
+        window_full, abandon, seq_wrap, dac_ppm, packets, restart_regs,
+        reset_ack, setpoint, reset_ready]
+
+# Lines that the bench reads from registers.hex
+REGISTER_CHECKS_MAX = 127
 
 
 # Files
@@ -724,7 +800,8 @@ def stream_records(run):
             records.append(OP_SYNC << 124 | item.ident)
         else:
             records.append(packet_record(item, 0, item.length, 0))
-    for number, case in enumerate(run.sessions):
+    sessions = run.sessions * run.repeats
+    for number, case in enumerate(sessions):
         for item in case.items:
             if isinstance(item, Sync):
                 records.append(OP_SYNC << 124 | item.ident)
@@ -749,12 +826,16 @@ def stream_records(run):
                 records.append(packet_record(item, item.split, item.length, 0))
             else:
                 records.append(packet_record(item, 0, item.length, guard_kind(case, item)))
-        if number + 1 < len(run.sessions):
+        if number + 1 < len(sessions):
             last_item = case.items[-1] if case.items else None
             if not isinstance(last_item, Sync):
                 records.append(OP_SYNC << 124 | SYNC_NEXT)
     records.append(OP_END << 124)
     return records
+
+
+PROGRAMMED = ("RATIO", "RATE", "KP", "KI", "SETPOINT", "DEADLINE_MARGIN", "PRIME_CYCLES",
+              "START_SEQ", "START_TS_LO", "START_TS_HI")
 
 
 def session_words(case):
@@ -764,6 +845,12 @@ def session_words(case):
     words[0:10] = [config.ratio, config.rate, config.kp, config.ki, config.setpoint,
                    config.margin, config.prime_cycles, config.start_seq,
                    config.start_ts & model.MASK32, config.start_ts >> 32]
+
+    # The bench reads each register back as it wrote it
+    for name, value in zip(PROGRAMMED, words):
+        if model.stored_value(name, value) != value:
+            raise ValueError(f"{name} 0x{value:x} reads back as "
+                             f"0x{model.stored_value(name, value):x}")
     words[10] = case.expect_offset
     words[11] = case.expect_count
     words[12] = case.exact_pairs
@@ -882,10 +969,13 @@ def write_run(run, folder):
         out.write(header())
         out.writelines(f"{value:04x}\n" for value in expect)
     if run.name == "restart_regs":
+        checks = register_checks()
+        if len(checks) > REGISTER_CHECKS_MAX:
+            raise ValueError(f"{len(checks)} register checks, the bench reads {REGISTER_CHECKS_MAX}")
         with open(folder / "registers.hex", "w") as out:
             out.write(header())
             out.writelines(f"{kind:x}{address:03x}{data:08x}{value:08x}\n"
-                           for kind, address, data, value in register_checks())
+                           for kind, address, data, value in checks)
             out.write(f"{CHECK_END:x}{0:019x}\n")
     with open(folder / "variants.hex", "w") as out:
         out.write(header())
@@ -943,8 +1033,8 @@ def main():
         for name in selected:
             run = runs[name]()
             records, pairs, variants = write_run(run, cases / name)
-            counts = " ".join(f"{key.lower()}={value}" for key, value in
-                              run.sessions[-1].session.counters.items() if value)
+            last = run.sessions[-1].session.counters if run.sessions else {}
+            counts = " ".join(f"{key.lower()}={value}" for key, value in last.items() if value)
             print(f"gen_cases: {LANES} lane{'s' if LANES > 1 else ' '} {name:13s} {records:5d} records "
                   f"{pairs:6d} entries {variants:5d} variants  {counts}")
 

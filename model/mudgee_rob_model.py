@@ -14,6 +14,10 @@ FADE = 8
 # DEADLINE_MARGIN clamp floor, in samples
 MARGIN_FLOOR = 18
 
+# SETPOINT clamp, in entries, applied to bits 4:0 of the write
+SETPOINT_LOW = 8
+SETPOINT_HIGH = 12
+
 # Output FIFO fill at which the DAC side starts presenting, in entries
 START_LEVEL = 8
 
@@ -70,6 +74,8 @@ def stored_value(name, data):
         value = min(value, 0x2000000)
     elif name == "DEADLINE_MARGIN":
         value = max(MARGIN_FLOOR, min(value, 64))
+    elif name == "SETPOINT":
+        value = max(SETPOINT_LOW, min(value, SETPOINT_HIGH))
     return value
 
 
@@ -527,6 +533,7 @@ def rate_loop(config, core_ns, dac_ns, cycles, start_fill=0):
     steps = 0
     dac_time = 0.0
     started = False
+    setpoint = stored_value("SETPOINT", config.setpoint)
     trace = []
     for cycle in range(cycles):
         timeline += config.rate
@@ -544,7 +551,7 @@ def rate_loop(config, core_ns, dac_ns, cycles, start_fill=0):
             if started and fill:
                 fill -= 1
         if steps % 64 == 0:
-            error = fill - config.setpoint
+            error = fill - setpoint
             following = acc + config.ki * error
             update = config.ratio + config.kp * error + following
             if 0 <= update <= 0x1010000:

@@ -237,6 +237,24 @@ module mudgee_rob_tb;
     $display("ERROR: %t ns %s", $realtime, text);
   endtask
 
+  // The storage port is closed from the third clk_stor edge after rst_core_n
+  // falls. A fall exactly at an edge counts as after it, and the simulation
+  // has no setup time, so the third edge holds at any offset of the fall.
+  always @(negedge rst_core_n) begin : core_reset_ready
+    realtime fall;
+    int      edges;
+    fall = $realtime;
+    edges = 0;
+    while (edges < 3 && !rst_core_n) begin
+      @(posedge clk_stor or posedge rst_core_n);
+      if (!rst_core_n && $realtime > fall)
+        edges++;
+    end
+    #(0.1);
+    if (armed && edges == 3 && !rst_core_n && stor_tready)
+      fail("stor_tready still high 0.1 ns after the third clk_stor edge after rst_core_n fell");
+  end
+
   function automatic logic [31:0] word(input int session, input int index);
     return config_words[SESSION_BASE + session * SESSION_WORDS + index];
   endfunction
@@ -879,11 +897,6 @@ module mudgee_rob_tb;
       ctl_start = 1'b0;
     u_dac.session_active = 1'b0;
     session_running = 1'b0;
-
-    // The storage port refuses beats from the fall on
-    #(0.1);
-    if (stor_tready)
-      fail("stor_tready still high 0.1 ns after rst_core_n fell");
     if (u_stream.sync_waiting && u_stream.sync_ident == SYNC_MARK)
       release_stream();
     else
@@ -1309,7 +1322,8 @@ module mudgee_rob_tb;
   endtask
 
   // Fill and increment settle with clk_dac off its nominal rate
-  task automatic settle_check(input real ppm, input logic [31:0] model_inc);
+  task automatic settle_check(input string name, input int session, input real ppm,
+                              input logic [31:0] model_inc);
     logic [31:0] fill;
     logic [31:0] inc;
     logic [31:0] underflow_start;
@@ -1324,7 +1338,7 @@ module mudgee_rob_tb;
     int          fill_total;
     real         fill_mean;
 
-    setpoint = int'(word(0, S_SETPOINT));
+    setpoint = int'(word(session, S_SETPOINT));
     if (ppm > 0.0)
       step_trace(ppm, setpoint);
     else
@@ -1356,8 +1370,8 @@ module mudgee_rob_tb;
 
     // The fill settles at the setpoint on average
     fill_mean = real'(fill_total) / real'(reads);
-    $display("dac_ppm: clk_dac %.0f ppm, mean FIFO_FILL %.2f over %0d reads, SETPOINT %0d",
-             ppm, fill_mean, reads, setpoint);
+    $display("%s: clk_dac %.0f ppm, mean FIFO_FILL %.2f over %0d reads, SETPOINT %0d",
+             name, ppm, fill_mean, reads, setpoint);
     if (fill_mean < real'(setpoint) - 1.0 || fill_mean > real'(setpoint) + 1.0)
       fail($sformatf("mean FIFO_FILL %.2f with clk_dac at %.0f ppm, SETPOINT %0d", fill_mean, ppm, setpoint));
 
@@ -1369,8 +1383,8 @@ module mudgee_rob_tb;
       inc_mean += real'(incs[i]) / real'(incs.size());
     incs.sort();
     mean_ppm = (inc_mean / real'(model_inc) - 1.0) * 1.0e6;
-    $display("dac_ppm: clk_dac %.0f ppm, mean INC 0x%07h, median 0x%07h, model mean 0x%07h, %.0f ppm apart",
-             ppm, longint'(inc_mean), incs[reads / 2], model_inc, mean_ppm);
+    $display("%s: clk_dac %.0f ppm, mean INC 0x%07h, median 0x%07h, model mean 0x%07h, %.0f ppm apart",
+             name, ppm, longint'(inc_mean), incs[reads / 2], model_inc, mean_ppm);
     if (mean_ppm > 200.0 || mean_ppm < -200.0)
       fail($sformatf("mean INC 0x%07h is %.0f ppm from the model's 0x%07h", longint'(inc_mean), mean_ppm,
                      model_inc));
@@ -1384,10 +1398,10 @@ module mudgee_rob_tb;
     dac_ns = nominal * (1.0 + ppm * 1.0e-6);
     program_session(0);
     start_session(0);
-    settle_check(-ppm, config_words[W_SLOW_INC]);
+    settle_check("dac_ppm", 0, -ppm, config_words[W_SLOW_INC]);
     dac_ns = nominal * (1.0 - ppm * 1.0e-6);
     $display("%t ns clk_dac now %.6f ns", $realtime, dac_ns);
-    settle_check(ppm, config_words[W_FAST_INC]);
+    settle_check("dac_ppm", 0, ppm, config_words[W_FAST_INC]);
     finish_session(0);
   endtask
 
@@ -1550,17 +1564,20 @@ module mudgee_rob_tb;
 
   // Short starts around the first loop update and a burst of status writes.
   // Each start plays a few more cycles and primes one cycle longer than the
-  // one before. With SETPOINT 31 the fill error is -31 to -15, so an update
-  // always moves INC by a multiple of KP.
+  // one before. The timeline outruns the port at either lane count, so the
+  // output FIFO holds more than SETPOINT 8 entries at the first update, and
+  // the update moves INC up by KP times 1 to 8.
   localparam int SHORT_PRIME = 28;
   localparam int SHORT_STOP = 56;
   localparam logic [31:0] SHORT_KP = 32'h1000;
+  localparam logic [31:0] SHORT_RATE = (LANES == 2) ? 32'h200_0000 : 32'h18F_7520;
+  localparam logic [31:0] SHORT_SETPOINT = 32'd8;
 
   task automatic short_starts();
     logic [31:0] start;
     logic [31:0] inc;
     logic [31:0] status;
-    logic [31:0] below;
+    logic [31:0] above;
     int          prime;
     int          playing;
     logic        before_seen;
@@ -1568,10 +1585,10 @@ module mudgee_rob_tb;
 
     // Settings of every short start
     u_reg.write(REG_RATIO, 32'h100_0000);
-    u_reg.write(REG_RATE, 32'h18F_7520);
+    u_reg.write(REG_RATE, SHORT_RATE);
     u_reg.write(REG_KP, SHORT_KP);
     u_reg.write(REG_KI, 32'h0);
-    u_reg.write(REG_SETPOINT, 32'd31);
+    u_reg.write(REG_SETPOINT, SHORT_SETPOINT);
     u_reg.write(REG_MARGIN, 32'd64);
     u_dac.session_active = 1'b1;
     u_dac.compare = 1'b0;
@@ -1613,14 +1630,14 @@ module mudgee_rob_tb;
       // The first update comes after 64 playing cycles, never earlier
       u_reg.read(REG_INC, inc);
       u_reg.read(REG_STATUS, status);
-      below = 32'h100_0000 - inc;
+      above = inc - 32'h100_0000;
       $display("%t ns short start %0d: %0d priming and %0d playing cycles, INC 0x%07h",
                $realtime, trial, prime, playing, inc);
       if (playing < 64 && inc != 32'h100_0000)
         fail($sformatf("INC 0x%07h after %0d playing cycles, RATIO 0x1000000 expected before the first update",
                        inc, playing));
-      if (playing >= 64 && (below % SHORT_KP != 0 || below / SHORT_KP < 15 || below / SHORT_KP > 31))
-        fail($sformatf("INC 0x%07h after %0d playing cycles, one update by KP 0x%0h times -31 to -15 expected",
+      if (playing >= 64 && (above % SHORT_KP != 0 || above / SHORT_KP < 1 || above / SHORT_KP > 8))
+        fail($sformatf("INC 0x%07h after %0d playing cycles, one update by KP 0x%0h times 1 to 8 expected",
                        inc, playing, SHORT_KP));
       if (status[3])
         fail($sformatf("STATUS bit 3 set after a short start, INC 0x%07h", inc));
@@ -1700,6 +1717,202 @@ module mudgee_rob_tb;
     finish_session(1);
   endtask
 
+  // A held register request with rst_core_n falling at a swept offset from
+  // its rise. The access is carried out once, either before the fall or
+  // after the reset, and reg_ack never rises in the reset.
+  localparam int ACK_TRIALS = 24;
+  localparam realtime ACK_STEP_NS = 12.0;
+  localparam logic [31:0] ACK_START_SEQ = 32'h1234_560A;
+
+  task automatic ack_trial(input int trial, input logic write, inout int cut);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic        ok;
+    realtime     offset;
+    realtime     fall;
+    realtime     acknowledged;
+    int          cycles;
+    string       access;
+    string       side;
+
+    offset = ACK_STEP_NS * trial;
+    access = write ? "write of KP" : "read of START_SEQ";
+    cycles = 8 + (7 * trial + (write ? 11 : 0)) % 23;
+    value = 32'h1000 + 32'(trial);
+    u_reg.write(REG_START_SEQ, ACK_START_SEQ);
+    fork
+      u_reg.access(write, write ? REG_KP : REG_START_SEQ, value, data, ok);
+      begin
+        @(posedge reg_req);
+        #(offset);
+        fall = $realtime;
+        rst_core_n = 1'b0;
+        repeat (cycles)
+          @(posedge clk_core);
+        #(0.5 * core_ns);
+        rst_core_n = 1'b1;
+      end
+    join
+    core_wait(8);
+
+    // The edge that raised reg_ack lies one bench skew before the master saw it
+    acknowledged = u_reg.ack_time - 1.0;
+    if (!ok) begin
+      fail($sformatf("%s cut by the core reset did not finish", access));
+      return;
+    end
+    side = acknowledged > fall ? "after" : "before";
+    $display("%t ns reset_ack: %s, rst_core_n fell %.0f ns after reg_req rose for %0d core cycles, reg_ack rose %.1f ns %s the fall",
+             $realtime, access, offset, cycles, acknowledged > fall ? acknowledged - fall : fall - acknowledged,
+             side);
+    if (acknowledged > fall)
+      cut++;
+
+    // An access acknowledged after the fall was carried out after the reset
+    if (write) begin
+      expected = acknowledged > fall ? value : 32'h6000;
+      u_reg.expect_read(REG_KP, expected, $sformatf("KP after a write of 0x%04h, reg_ack %s the core reset fell",
+                                                    value, side));
+    end else begin
+      expected = acknowledged > fall ? 32'h0 : ACK_START_SEQ;
+      if (data !== expected)
+        fail($sformatf("START_SEQ read 0x%08h with reg_ack %s the core reset fell, expected 0x%08h",
+                       data, side, expected));
+    end
+    u_reg.expect_read(REG_START_SEQ, 32'h0, "START_SEQ after the core reset");
+  endtask
+
+  task automatic test_reset_ack();
+    int cut [2];
+    cut = '{0, 0};
+    for (int trial = 0; trial < ACK_TRIALS; trial++)
+      for (int kind = 0; kind < 2; kind++)
+        ack_trial(trial, kind == 1, cut[kind]);
+
+    // The master's reset check sees requests waiting across the reset
+    $display("reset_ack: %0d of %0d reads and %0d of %0d writes were waiting for reg_ack when rst_core_n fell",
+             cut[0], ACK_TRIALS, cut[1], ACK_TRIALS);
+    if (cut[0] < ACK_TRIALS / 4 || cut[1] < ACK_TRIALS / 4)
+      fail($sformatf("only %0d reads and %0d writes waited across a core reset, at least %0d each expected",
+                     cut[0], cut[1], ACK_TRIALS / 4));
+  endtask
+
+  // Playback at the lowest and highest stored SETPOINT, each written out of range
+  task automatic test_setpoint();
+    logic [31:0] written;
+    for (int session = 0; session < 2; session++) begin
+      program_session(session);
+      written = word(session, S_EVENTS);
+      u_reg.write(REG_SETPOINT, written);
+      u_reg.expect_read(REG_SETPOINT, word(session, S_SETPOINT),
+                        $sformatf("SETPOINT after a write of %0d", written));
+      start_session(session);
+      settle_check("setpoint", session, 0.0, word(session, S_EVENTS + 1));
+      finish_session(session);
+    end
+  endtask
+
+  // Wait for the cycle in which beat of block seq is presented with
+  // stor_tready high, and return the edge that will take it
+  task automatic beat_edge(input logic [31:0] seq, input int beat, output realtime taken);
+    realtime last;
+    realtime period;
+    @(posedge clk_stor);
+    last = $realtime;
+    forever begin
+      @(posedge clk_stor);
+      period = $realtime - last;
+      last = $realtime;
+      #(1.5);
+      if (u_stream.in_packet && u_stream.packet_seq == seq && u_stream.beat_index == beat
+          && stor_tvalid && stor_tready)
+        break;
+    end
+    taken = last + period;
+  endtask
+
+  // Core resets placed against the beats of a block, each followed by a
+  // start whose blocks must all be admitted and played. The offset is from
+  // the clk_stor edge that takes the beat, and 0 falls at that edge.
+  localparam int READY_TRIALS = 12;
+
+  task automatic test_reset_ready();
+    int          beats [READY_TRIALS];
+    real         offsets [READY_TRIALS];
+    int          cycles [READY_TRIALS];
+    logic [31:0] carrier;
+    realtime     taken;
+    int          beats_before;
+    int          trials_with_beats;
+    string       side;
+
+    beats = '{33, 33, 32, 31, 30, 33, 33, 12, 0, 1, 20, 16};
+    offsets = '{-2.0, -0.3, -2.0, -2.0, -2.0, 0.0, 0.5, -6.5, -1.0, -2.0, 0.0, 3.0};
+    cycles = '{8, 12, 9, 10, 11, 8, 14, 20, 16, 9, 30, 8};
+    if (int'(word(0, S_EVENTS + 1)) != READY_TRIALS)
+      fail($sformatf("the case holds %0d trials, the bench %0d", word(0, S_EVENTS + 1), READY_TRIALS));
+    carrier = word(0, S_START_SEQ) + word(0, S_EVENTS);
+    trials_with_beats = 0;
+
+    for (int trial = 0; trial < READY_TRIALS; trial++) begin
+      program_session(0);
+      start_session(0);
+
+      // Drop rst_core_n near the chosen beat of the carrier block
+      beat_edge(carrier, beats[trial], taken);
+      if (offsets[trial] < 0.0) begin
+        #(taken + offsets[trial] - $realtime);
+      end else begin
+        @(posedge clk_stor);
+        #(offsets[trial]);
+      end
+      beats_before = u_stream.beats_in_reset;
+      rst_core_n = 1'b0;
+      ctl_start = 1'b0;
+      u_dac.session_active = 1'b0;
+      session_running = 1'b0;
+      side = offsets[trial] < 0.0 ? "before" : "after";
+      $display("%t ns reset_ready: trial %0d, rst_core_n fell %.1f ns %s the clk_stor edge that takes beat %0d of block %0d",
+               $realtime, trial, offsets[trial] < 0.0 ? -offsets[trial] : offsets[trial], side,
+               beats[trial], word(0, S_EVENTS));
+
+      // Beats taken after the fall belong to the cut block, even the first
+      // beats of a block begun then, so the stream moves on to the next
+      // start only once the port has closed
+      fork
+        begin
+          wait (!stor_tready);
+          if (u_stream.sync_waiting && u_stream.sync_ident == SYNC_MARK)
+            release_stream();
+          else
+            u_stream.skip_request = 1'b1;
+        end
+        begin
+          repeat (cycles[trial])
+            @(posedge clk_core);
+          #(0.5 * core_ns);
+          rst_core_n = 1'b1;
+        end
+      join
+      $display("%t ns reset_ready: rst_core_n released after %0d core cycles, %0d beats taken after the fall",
+               $realtime, cycles[trial], u_stream.beats_in_reset - beats_before);
+      if (u_stream.beats_in_reset != beats_before)
+        trials_with_beats++;
+      core_wait(8);
+
+      // Every block of the next start is admitted and played
+      for (int i = 0; i < COUNTERS; i++)
+        baseline[i] = 32'h0;
+      program_session(1);
+      start_session(1);
+      finish_session(1, 1'b1);
+    end
+    $display("reset_ready: %0d of %0d core resets took beats after rst_core_n fell", trials_with_beats, READY_TRIALS);
+    if (trials_with_beats == 0)
+      fail("no beat was taken after rst_core_n fell, so no trial cut a block at the port");
+  endtask
+
   // Each test runs in a process of its own, which keeps the built model small
   logic test_go;
   logic test_done;
@@ -1731,6 +1944,9 @@ module mudgee_rob_tb;
   `ROB_TEST(dac_ppm)
   `ROB_TEST(packets)
   `ROB_TEST(restart_regs)
+  `ROB_TEST(reset_ack)
+  `ROB_TEST(setpoint)
+  `ROB_TEST(reset_ready)
 
   initial begin
     real value;
@@ -1774,7 +1990,7 @@ module mudgee_rob_tb;
     power_up();
     if (!(test inside {"workload", "capacity", "reset_core", "reset_stor", "reset_dac",
                        "reset_reg", "window_full", "abandon", "seq_wrap", "dac_ppm",
-                       "packets", "restart_regs"})) begin
+                       "packets", "restart_regs", "reset_ack", "setpoint", "reset_ready"})) begin
       fail($sformatf("unknown test %s", test));
       test_done = 1'b1;
     end

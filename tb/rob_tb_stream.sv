@@ -258,18 +258,45 @@ module rob_tb_stream
     end
   end
 
-  // Count the beats that an edge takes while either reset is low
+  // Count the clk_stor edges since rst_core_n fell, the current one included.
+  // A fall exactly at an edge counts as after it, and the simulation has no
+  // setup time, so the design may refuse beats one edge earlier than counted.
+  realtime core_fall = 0.0;
+  int      core_edges = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fall = $realtime;
+    core_edges = 0;
+  end
+
+  // No beat is taken with rst_stor_n low, nor from the fourth edge after
+  // rst_core_n fell while it stays low. The check reads the port as the edge
+  // sees it, before the edge updates it.
   int beats_in_reset = 0;
 
-  // No beat is taken at any edge while rst_stor_n or rst_core_n is low.
-  // The check reads the port as the edge sees it, before the edge updates it.
   always @(posedge clk_stor) begin
-    if (armed && stor_tready && (!rst_stor_n || !rst_core_n)) begin
-      if (stor_tvalid)
-        beats_in_reset++;
-      fail($sformatf("stor_tready high at a clk_stor edge with rst_stor_n=%0b rst_core_n=%0b, stor_tvalid %0b",
-                     rst_stor_n, rst_core_n, stor_tvalid));
-    end
+    if (!rst_core_n && $realtime > core_fall)
+      core_edges++;
+    if (armed && stor_tready && rst_stor_n && !rst_core_n && stor_tvalid && core_edges <= 3)
+      beats_in_reset++;
+    if (armed && stor_tready && (!rst_stor_n || (!rst_core_n && core_edges > 3)))
+      fail($sformatf("stor_tready high at a clk_stor edge with rst_stor_n=%0b rst_core_n=%0b, edge %0d of the core reset, stor_tvalid %0b",
+                     rst_stor_n, rst_core_n, core_edges, stor_tvalid));
+  end
+
+  // stor_tready changes only at a rising edge of clk_stor, except that it
+  // falls as rst_stor_n falls, and it never rises with rst_stor_n low
+  realtime stor_edge = -1.0;
+
+  always @(posedge clk_stor)
+    stor_edge = $realtime;
+
+  always @(stor_tready) begin
+    if (armed && stor_tready && !rst_stor_n)
+      fail("stor_tready rose with rst_stor_n low");
+    else if (armed && $realtime != stor_edge && !(!stor_tready && !rst_stor_n))
+      fail($sformatf("stor_tready %s %.3f ns after the last clk_stor edge, between edges, rst_core_n=%0b",
+                     stor_tready ? "rose" : "fell", $realtime - stor_edge, rst_core_n));
   end
 
 endmodule
