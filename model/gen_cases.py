@@ -153,7 +153,7 @@ class RunCase:
     words: dict = field(default_factory=dict)
     purpose: str = ""
     preamble: list = field(default_factory=list)
-    repeats: int = 1
+    stream_order: list = None
 
 
 def session_config(scale_rate=True, **values):
@@ -269,6 +269,42 @@ def capacity_lanes2():
                    purpose="throughput figures with clk_stor and clk_dac raised")
 
 
+# Core resets of the storage port trials: the block whose beats place the
+# fall, the trials, and the blocks of the start after each reset
+READY_CARRIER = 2
+READY_TRIALS = 12
+READY_BLOCKS = 16
+
+
+def ready_sessions():
+    """Core resets placed against the beats of a block, each followed by a start.
+
+    The cut start admits its first blocks in priming while the bench drops
+    rst_core_n near a beat of block READY_CARRIER. The start after the reset
+    must admit and play every block that follows the cut one.
+    """
+    cut_seq = 0x00F00000
+    cut_config = session_config(kp=0, ki=0, prime_cycles=4096, start_seq=cut_seq,
+                                start_ts=(BLOCK * cut_seq) & model.MASK48)
+    cut = SessionCase(cut_config, salt=0xE5)
+    for index in range(12):
+        cut.send(index)
+    cut.end_position = end_for(11)
+    cut.events = [READY_CARRIER, READY_TRIALS]
+    cut.sync(SYNC_MARK)
+
+    check_seq = 0x00F80000
+    check_config = session_config(kp=0, ki=0, prime_cycles=700, start_seq=check_seq,
+                                  start_ts=(BLOCK * check_seq) & model.MASK48)
+    check = SessionCase(check_config, salt=0xE6)
+    for index in range(READY_BLOCKS):
+        check.send(index)
+    check.end_position = BLOCK * (READY_BLOCKS - 4)
+    check.descriptor_slots = [check_config.block_seq(0) & 63,
+                              check_config.block_seq(READY_BLOCKS - 1) & 63]
+    return cut, check
+
+
 def reset_core():
     rng = random.Random(21)
     first = session_config(kp=0, ki=0, rate=0x1700000, setpoint=12, prime_cycles=600,
@@ -318,8 +354,15 @@ def reset_core():
     fourth.end_position = end_for(19)
     fourth.events = [BLOCK * 6]
     fourth.sync(SYNC_MARK)
-    return RunCase("reset_core", "+test=reset_core", [case, after, third, fourth],
-                   watchdog_us=400, gap=8, seed=7, purpose="rst_core_n alone in mid-traffic, with a full FIFO, and for 8 cycles")
+    fourth.sync(SYNC_NEXT)
+
+    # Core resets against the beats of a block, each cut start followed by a check start
+    cut, check = ready_sessions()
+    order = [0, 1, 2, 3] + [4, 5] * READY_TRIALS
+    return RunCase("reset_core", "+test=reset_core", [case, after, third, fourth, cut, check],
+                   watchdog_us=1400, gap=8, seed=7, stream_order=order,
+                   purpose="rst_core_n alone across register accesses, in mid-traffic, with a full "
+                           "FIFO, for 8 cycles and against the beats of a block")
 
 
 def reset_stor():
@@ -632,9 +675,33 @@ def restart_regs():
     # Pairs are compared up to block 60, then the loop is turned on
     after.exact_pairs = -(-(BLOCK * 60 << 24) // (2 * second.ratio))
     after.events = [BLOCK * 62]
-    run = RunCase("restart_regs", "+test=restart_regs", [case, after],
-                  watchdog_us=400, gap=8, seed=25,
-                  purpose="register map, short starts, restart with old blocks in the window")
+
+    # Playback at the lowest and highest stored SETPOINT, written as 0 and 31
+    limits = []
+    for number, (written, salt) in enumerate(((0, 0xE1), (31, 0xE2))):
+        start = 0x0D000000 + 0x100000 * number
+        config = session_config(setpoint=model.stored_value("SETPOINT", written),
+                                prime_cycles=1500, start_seq=start,
+                                start_ts=(BLOCK * start) & model.MASK48)
+        playback = SessionCase(config, salt=salt)
+        blocks = 320 * LANES
+        for index in range(blocks):
+            playback.send(index)
+        playback.end_position = end_for(blocks - 1)
+        playback.exact_pairs = 24
+        playback.checks = CHECK_NO_UNDERFLOW
+
+        # INC at which production meets the DAC's rate
+        settled = round(config.rate * 78.75 / (LANES * 61.44))
+        playback.events = [written, settled]
+        limits.append(playback)
+
+    run = RunCase("restart_regs", "+test=restart_regs", [case, after] + limits,
+                  watchdog_us=1300, gap=8, seed=25,
+                  purpose="register map, short starts, restart with old blocks in the window, "
+                          "playback at the lowest and highest SETPOINT")
+    run.words["settle_cycles"] = 1500 + 4 * LOOP_TIME_CONSTANT
+    run.words["ppm_reads"] = 128
 
     # Short starts ahead of the first start of the case, one START_SEQ each.
     # Blocks 0 and 1 are left missing, block 2 waits in the ingress FIFO and
@@ -650,77 +717,6 @@ def restart_regs():
     run.preamble.append(Sync(SYNC_SHORT_START))
     run.words["trial_seq"] = trial_seq
     run.words["short_starts"] = SHORT_STARTS
-    return run
-
-
-def reset_ack():
-    """Register accesses cut by core resets, with no stream and the engine idle."""
-    return RunCase("reset_ack", "+test=reset_ack", [], watchdog_us=200, gap=0, seed=27,
-                   purpose="core resets across held register requests")
-
-
-def setpoint():
-    """Playback at the lowest and highest stored SETPOINT, written as 0 and 31."""
-    run = RunCase("setpoint", "+test=setpoint", [], watchdog_us=900, gap=10, seed=29,
-                  purpose="lowest and highest stored SETPOINT at RATIO 1.0, reset gains")
-    for number, (written, salt) in enumerate(((0, 0xE1), (31, 0xE2))):
-        start = 0x0D000000 + 0x100000 * number
-        config = session_config(setpoint=model.stored_value("SETPOINT", written),
-                                prime_cycles=1500, start_seq=start,
-                                start_ts=(BLOCK * start) & model.MASK48)
-        case = SessionCase(config, salt=salt)
-        blocks = 320 * LANES
-        for index in range(blocks):
-            case.send(index)
-        case.end_position = end_for(blocks - 1)
-        case.exact_pairs = 24
-        case.checks = CHECK_NO_UNDERFLOW
-
-        # INC at which production meets the DAC's rate
-        settled = round(config.rate * 78.75 / (LANES * 61.44))
-        case.events = [written, settled]
-        run.sessions.append(case)
-    run.words["settle_cycles"] = 1500 + 4 * LOOP_TIME_CONSTANT
-    run.words["ppm_reads"] = 128
-    return run
-
-
-# Core resets of the storage port run: the block whose beats place the fall,
-# the trials, and the blocks of the start after each reset
-READY_CARRIER = 2
-READY_TRIALS = 12
-READY_BLOCKS = 16
-
-
-def reset_ready():
-    """Core resets placed against the beats of a block, each followed by a start.
-
-    The cut start admits its first blocks in priming while the bench drops
-    rst_core_n near a beat of block READY_CARRIER. The start after the reset
-    must admit and play every block that follows the cut one.
-    """
-    cut_seq = 0x00F00000
-    cut_config = session_config(kp=0, ki=0, prime_cycles=4096, start_seq=cut_seq,
-                                start_ts=(BLOCK * cut_seq) & model.MASK48)
-    cut = SessionCase(cut_config, salt=0xE5)
-    for index in range(12):
-        cut.send(index)
-    cut.end_position = end_for(11)
-    cut.events = [READY_CARRIER, READY_TRIALS]
-    cut.sync(SYNC_MARK)
-
-    check_seq = 0x00F80000
-    check_config = session_config(kp=0, ki=0, prime_cycles=700, start_seq=check_seq,
-                                  start_ts=(BLOCK * check_seq) & model.MASK48)
-    check = SessionCase(check_config, salt=0xE6)
-    for index in range(READY_BLOCKS):
-        check.send(index)
-    check.end_position = BLOCK * (READY_BLOCKS - 4)
-    check.descriptor_slots = [check_config.block_seq(0) & 63,
-                              check_config.block_seq(READY_BLOCKS - 1) & 63]
-    run = RunCase("reset_ready", "+test=reset_ready", [cut, check], watchdog_us=800,
-                  gap=0, seed=31, repeats=READY_TRIALS,
-                  purpose="core resets against clk_stor edges and the beats of a block")
     return run
 
 
@@ -764,11 +760,11 @@ def register_checks():
 
 
 RUNS = [workload, capacity, reset_core, reset_stor, reset_dac, reset_reg,
-        window_full, abandon, seq_wrap, dac_ppm, packets, restart_regs,
-        reset_ack, setpoint, reset_ready]
+        window_full, abandon, seq_wrap, dac_ppm, packets, restart_regs]
 
-# Lines that the bench reads from registers.hex
+# Lines that the bench reads from registers.hex, and starts from config.hex
 REGISTER_CHECKS_MAX = 127
+SESSIONS_MAX = 6
 
 
 # Files
@@ -800,7 +796,10 @@ def stream_records(run):
             records.append(OP_SYNC << 124 | item.ident)
         else:
             records.append(packet_record(item, 0, item.length, 0))
-    sessions = run.sessions * run.repeats
+    if run.stream_order is None:
+        sessions = run.sessions
+    else:
+        sessions = [run.sessions[number] for number in run.stream_order]
     for number, case in enumerate(sessions):
         for item in case.items:
             if isinstance(item, Sync):
@@ -920,6 +919,8 @@ def stream_end(run, case):
 
 
 def build(run):
+    if len(run.sessions) > SESSIONS_MAX:
+        raise ValueError(f"{run.name} has {len(run.sessions)} starts, the bench reads {SESSIONS_MAX}")
     expect = []
     variants = []
     for case in run.sessions:

@@ -5,7 +5,7 @@
 module mudgee_rob_tb;
   import rob_tb_pkg::*;
 
-  localparam int CONFIG_WORDS = SESSION_BASE + 4 * SESSION_WORDS;
+  localparam int CONFIG_WORDS = SESSION_BASE + 6 * SESSION_WORDS;
 
   logic        clk_core;
   logic        clk_stor;
@@ -830,10 +830,11 @@ module mudgee_rob_tb;
     end
   endtask
 
-  // rst_core_n alone in mid-traffic
+  // rst_core_n alone across register accesses, in mid-traffic and against
+  // the beats of a block
   task automatic test_reset_core();
     logic [31:0] data;
-    logic [31:0] zero [COUNTERS];
+    core_reset_ack();
     program_session(0);
     start_session(0);
 
@@ -888,9 +889,12 @@ module mudgee_rob_tb;
 
     core_reset_full_fifo(2);
     core_reset_short(3);
+    core_reset_beats(4);
   endtask
 
-  // Assert rst_core_n and skip the stream to the end of the start
+  // Assert rst_core_n and skip the stream to the end of the start.
+  // A stream that already waits for the next start has nothing to skip, and
+  // a skip left pending there would drop the next start's blocks.
   task automatic core_reset_fall(input logic keep_start);
     rst_core_n = 1'b0;
     if (!keep_start)
@@ -899,7 +903,7 @@ module mudgee_rob_tb;
     session_running = 1'b0;
     if (u_stream.sync_waiting && u_stream.sync_ident == SYNC_MARK)
       release_stream();
-    else
+    else if (!stream_done())
       u_stream.skip_request = 1'b1;
   endtask
 
@@ -982,6 +986,191 @@ module mudgee_rob_tb;
       u_reg.expect_read(REG_UNDERFLOW, 32'h0, "UNDERFLOW 100 clk_dac edges after the short core reset");
       u_reg.expect_read(REG_STATUS, 32'h0, "STATUS after the short core reset");
     end
+  endtask
+
+  // A held register request with rst_core_n falling at a swept offset from
+  // its rise. The access is carried out once, either before the fall or
+  // after the reset, and reg_ack never rises in the reset.
+  localparam int ACK_TRIALS = 24;
+  localparam realtime ACK_STEP_NS = 12.0;
+  localparam logic [31:0] ACK_START_SEQ = 32'h1234_560A;
+
+  task automatic ack_trial(input int trial, input logic write, inout int cut);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic        ok;
+    realtime     offset;
+    realtime     fall;
+    realtime     acknowledged;
+    int          cycles;
+    string       access;
+    string       side;
+
+    offset = ACK_STEP_NS * trial;
+    access = write ? "write of KP" : "read of START_SEQ";
+    cycles = 8 + (7 * trial + (write ? 11 : 0)) % 23;
+    value = 32'h1000 + 32'(trial);
+    u_reg.write(REG_START_SEQ, ACK_START_SEQ);
+    fork
+      u_reg.access(write, write ? REG_KP : REG_START_SEQ, value, data, ok);
+      begin
+        @(posedge reg_req);
+        #(offset);
+        fall = $realtime;
+        rst_core_n = 1'b0;
+        repeat (cycles)
+          @(posedge clk_core);
+        #(0.5 * core_ns);
+        rst_core_n = 1'b1;
+      end
+    join
+    core_wait(8);
+
+    // The edge that raised reg_ack lies one bench skew before the master saw it
+    acknowledged = u_reg.ack_time - 1.0;
+    if (!ok) begin
+      fail($sformatf("%s cut by the core reset did not finish", access));
+      return;
+    end
+    side = acknowledged > fall ? "after" : "before";
+    $display("%t ns reset_core: %s, rst_core_n fell %.0f ns after reg_req rose for %0d core cycles, reg_ack rose %.1f ns %s the fall",
+             $realtime, access, offset, cycles, acknowledged > fall ? acknowledged - fall : fall - acknowledged,
+             side);
+    if (acknowledged > fall)
+      cut++;
+
+    // An access acknowledged after the fall was carried out after the reset
+    if (write) begin
+      expected = acknowledged > fall ? value : 32'h6000;
+      u_reg.expect_read(REG_KP, expected, $sformatf("KP after a write of 0x%04h, reg_ack %s the core reset fell",
+                                                    value, side));
+    end else begin
+      expected = acknowledged > fall ? 32'h0 : ACK_START_SEQ;
+      if (data !== expected)
+        fail($sformatf("START_SEQ read 0x%08h with reg_ack %s the core reset fell, expected 0x%08h",
+                       data, side, expected));
+    end
+    u_reg.expect_read(REG_START_SEQ, 32'h0, "START_SEQ after the core reset");
+  endtask
+
+  task automatic core_reset_ack();
+    int cut [2];
+    cut = '{0, 0};
+    for (int trial = 0; trial < ACK_TRIALS; trial++)
+      for (int kind = 0; kind < 2; kind++)
+        ack_trial(trial, kind == 1, cut[kind]);
+
+    // The master's reset check sees requests waiting across the reset
+    $display("reset_core: %0d of %0d reads and %0d of %0d writes were waiting for reg_ack when rst_core_n fell",
+             cut[0], ACK_TRIALS, cut[1], ACK_TRIALS);
+    if (cut[0] < ACK_TRIALS / 4 || cut[1] < ACK_TRIALS / 4)
+      fail($sformatf("only %0d reads and %0d writes waited across a core reset, at least %0d each expected",
+                     cut[0], cut[1], ACK_TRIALS / 4));
+  endtask
+
+  // Wait for the cycle in which beat of block seq is presented with
+  // stor_tready high, and return the edge that will take it
+  task automatic beat_edge(input logic [31:0] seq, input int beat, output realtime taken);
+    realtime last;
+    realtime period;
+    @(posedge clk_stor);
+    last = $realtime;
+    forever begin
+      @(posedge clk_stor);
+      period = $realtime - last;
+      last = $realtime;
+      #(1.5);
+      if (u_stream.in_packet && u_stream.packet_seq == seq && u_stream.beat_index == beat
+          && stor_tvalid && stor_tready)
+        break;
+    end
+    taken = last + period;
+  endtask
+
+  // Core resets placed against the beats of a block, each followed by a
+  // start whose blocks must all be admitted and played. The offset is from
+  // the clk_stor edge that takes the beat, and 0 falls at that edge.
+  localparam int READY_TRIALS = 12;
+
+  task automatic core_reset_beats(input int session);
+    int          beats [READY_TRIALS];
+    real         offsets [READY_TRIALS];
+    int          cycles [READY_TRIALS];
+    logic [31:0] carrier;
+    realtime     taken;
+    int          beats_before;
+    int          trials_with_beats;
+    string       side;
+
+    beats = '{33, 33, 32, 31, 30, 33, 33, 12, 0, 1, 20, 16};
+    offsets = '{-2.0, -0.3, -2.0, -2.0, -2.0, 0.0, 0.5, -6.5, -1.0, -2.0, 0.0, 3.0};
+    cycles = '{8, 12, 9, 10, 11, 8, 14, 20, 16, 9, 30, 8};
+    if (int'(word(session, S_EVENTS + 1)) != READY_TRIALS)
+      fail($sformatf("the case holds %0d trials, the bench %0d", word(session, S_EVENTS + 1), READY_TRIALS));
+    carrier = word(session, S_START_SEQ) + word(session, S_EVENTS);
+    trials_with_beats = 0;
+
+    // Send the blocks of every trial back to back
+    wait_sync(SYNC_NEXT);
+    u_stream.gap = 0;
+
+    for (int trial = 0; trial < READY_TRIALS; trial++) begin
+      program_session(session);
+      start_session(session);
+
+      // Drop rst_core_n near the chosen beat of the carrier block
+      beat_edge(carrier, beats[trial], taken);
+      if (offsets[trial] < 0.0) begin
+        #(taken + offsets[trial] - $realtime);
+      end else begin
+        @(posedge clk_stor);
+        #(offsets[trial]);
+      end
+      beats_before = u_stream.beats_in_reset;
+      rst_core_n = 1'b0;
+      ctl_start = 1'b0;
+      u_dac.session_active = 1'b0;
+      session_running = 1'b0;
+      side = offsets[trial] < 0.0 ? "before" : "after";
+      $display("%t ns reset_core: trial %0d, rst_core_n fell %.1f ns %s the clk_stor edge that takes beat %0d of block %0d",
+               $realtime, trial, offsets[trial] < 0.0 ? -offsets[trial] : offsets[trial], side,
+               beats[trial], word(session, S_EVENTS));
+
+      // Beats taken after the fall belong to the cut block, even the first
+      // beats of a block begun then, so the stream moves on to the next
+      // start only once the port has closed
+      fork
+        begin
+          wait (!stor_tready);
+          if (u_stream.sync_waiting && u_stream.sync_ident == SYNC_MARK)
+            release_stream();
+          else
+            u_stream.skip_request = 1'b1;
+        end
+        begin
+          repeat (cycles[trial])
+            @(posedge clk_core);
+          #(0.5 * core_ns);
+          rst_core_n = 1'b1;
+        end
+      join
+      $display("%t ns reset_core: rst_core_n released after %0d core cycles, %0d beats taken after the fall",
+               $realtime, cycles[trial], u_stream.beats_in_reset - beats_before);
+      if (u_stream.beats_in_reset != beats_before)
+        trials_with_beats++;
+      core_wait(8);
+
+      // Every block of the next start is admitted and played
+      for (int i = 0; i < COUNTERS; i++)
+        baseline[i] = 32'h0;
+      program_session(session + 1);
+      start_session(session + 1);
+      finish_session(session + 1, 1'b1);
+    end
+    $display("reset_core: %0d of %0d core resets took beats after rst_core_n fell", trials_with_beats, READY_TRIALS);
+    if (trials_with_beats == 0)
+      fail("no beat was taken after rst_core_n fell, so no trial cut a block at the port");
   endtask
 
   // rst_stor_n alone in mid-traffic
@@ -1715,93 +1904,14 @@ module mudgee_rob_tb;
       fail($sformatf("INC 0x%07h, STATUS bit 3 %0b with a full FIFO and KP on, expected the 0x1010000 limit",
                      inc, status[3]));
     finish_session(1);
-  endtask
 
-  // A held register request with rst_core_n falling at a swept offset from
-  // its rise. The access is carried out once, either before the fall or
-  // after the reset, and reg_ack never rises in the reset.
-  localparam int ACK_TRIALS = 24;
-  localparam realtime ACK_STEP_NS = 12.0;
-  localparam logic [31:0] ACK_START_SEQ = 32'h1234_560A;
-
-  task automatic ack_trial(input int trial, input logic write, inout int cut);
-    logic [31:0] data;
-    logic [31:0] value;
-    logic [31:0] expected;
-    logic        ok;
-    realtime     offset;
-    realtime     fall;
-    realtime     acknowledged;
-    int          cycles;
-    string       access;
-    string       side;
-
-    offset = ACK_STEP_NS * trial;
-    access = write ? "write of KP" : "read of START_SEQ";
-    cycles = 8 + (7 * trial + (write ? 11 : 0)) % 23;
-    value = 32'h1000 + 32'(trial);
-    u_reg.write(REG_START_SEQ, ACK_START_SEQ);
-    fork
-      u_reg.access(write, write ? REG_KP : REG_START_SEQ, value, data, ok);
-      begin
-        @(posedge reg_req);
-        #(offset);
-        fall = $realtime;
-        rst_core_n = 1'b0;
-        repeat (cycles)
-          @(posedge clk_core);
-        #(0.5 * core_ns);
-        rst_core_n = 1'b1;
-      end
-    join
-    core_wait(8);
-
-    // The edge that raised reg_ack lies one bench skew before the master saw it
-    acknowledged = u_reg.ack_time - 1.0;
-    if (!ok) begin
-      fail($sformatf("%s cut by the core reset did not finish", access));
-      return;
-    end
-    side = acknowledged > fall ? "after" : "before";
-    $display("%t ns reset_ack: %s, rst_core_n fell %.0f ns after reg_req rose for %0d core cycles, reg_ack rose %.1f ns %s the fall",
-             $realtime, access, offset, cycles, acknowledged > fall ? acknowledged - fall : fall - acknowledged,
-             side);
-    if (acknowledged > fall)
-      cut++;
-
-    // An access acknowledged after the fall was carried out after the reset
-    if (write) begin
-      expected = acknowledged > fall ? value : 32'h6000;
-      u_reg.expect_read(REG_KP, expected, $sformatf("KP after a write of 0x%04h, reg_ack %s the core reset fell",
-                                                    value, side));
-    end else begin
-      expected = acknowledged > fall ? 32'h0 : ACK_START_SEQ;
-      if (data !== expected)
-        fail($sformatf("START_SEQ read 0x%08h with reg_ack %s the core reset fell, expected 0x%08h",
-                       data, side, expected));
-    end
-    u_reg.expect_read(REG_START_SEQ, 32'h0, "START_SEQ after the core reset");
-  endtask
-
-  task automatic test_reset_ack();
-    int cut [2];
-    cut = '{0, 0};
-    for (int trial = 0; trial < ACK_TRIALS; trial++)
-      for (int kind = 0; kind < 2; kind++)
-        ack_trial(trial, kind == 1, cut[kind]);
-
-    // The master's reset check sees requests waiting across the reset
-    $display("reset_ack: %0d of %0d reads and %0d of %0d writes were waiting for reg_ack when rst_core_n fell",
-             cut[0], ACK_TRIALS, cut[1], ACK_TRIALS);
-    if (cut[0] < ACK_TRIALS / 4 || cut[1] < ACK_TRIALS / 4)
-      fail($sformatf("only %0d reads and %0d writes waited across a core reset, at least %0d each expected",
-                     cut[0], cut[1], ACK_TRIALS / 4));
+    setpoint_limits(2);
   endtask
 
   // Playback at the lowest and highest stored SETPOINT, each written out of range
-  task automatic test_setpoint();
+  task automatic setpoint_limits(input int first);
     logic [31:0] written;
-    for (int session = 0; session < 2; session++) begin
+    for (int session = first; session < first + 2; session++) begin
       program_session(session);
       written = word(session, S_EVENTS);
       u_reg.write(REG_SETPOINT, written);
@@ -1811,106 +1921,6 @@ module mudgee_rob_tb;
       settle_check("setpoint", session, 0.0, word(session, S_EVENTS + 1));
       finish_session(session);
     end
-  endtask
-
-  // Wait for the cycle in which beat of block seq is presented with
-  // stor_tready high, and return the edge that will take it
-  task automatic beat_edge(input logic [31:0] seq, input int beat, output realtime taken);
-    realtime last;
-    realtime period;
-    @(posedge clk_stor);
-    last = $realtime;
-    forever begin
-      @(posedge clk_stor);
-      period = $realtime - last;
-      last = $realtime;
-      #(1.5);
-      if (u_stream.in_packet && u_stream.packet_seq == seq && u_stream.beat_index == beat
-          && stor_tvalid && stor_tready)
-        break;
-    end
-    taken = last + period;
-  endtask
-
-  // Core resets placed against the beats of a block, each followed by a
-  // start whose blocks must all be admitted and played. The offset is from
-  // the clk_stor edge that takes the beat, and 0 falls at that edge.
-  localparam int READY_TRIALS = 12;
-
-  task automatic test_reset_ready();
-    int          beats [READY_TRIALS];
-    real         offsets [READY_TRIALS];
-    int          cycles [READY_TRIALS];
-    logic [31:0] carrier;
-    realtime     taken;
-    int          beats_before;
-    int          trials_with_beats;
-    string       side;
-
-    beats = '{33, 33, 32, 31, 30, 33, 33, 12, 0, 1, 20, 16};
-    offsets = '{-2.0, -0.3, -2.0, -2.0, -2.0, 0.0, 0.5, -6.5, -1.0, -2.0, 0.0, 3.0};
-    cycles = '{8, 12, 9, 10, 11, 8, 14, 20, 16, 9, 30, 8};
-    if (int'(word(0, S_EVENTS + 1)) != READY_TRIALS)
-      fail($sformatf("the case holds %0d trials, the bench %0d", word(0, S_EVENTS + 1), READY_TRIALS));
-    carrier = word(0, S_START_SEQ) + word(0, S_EVENTS);
-    trials_with_beats = 0;
-
-    for (int trial = 0; trial < READY_TRIALS; trial++) begin
-      program_session(0);
-      start_session(0);
-
-      // Drop rst_core_n near the chosen beat of the carrier block
-      beat_edge(carrier, beats[trial], taken);
-      if (offsets[trial] < 0.0) begin
-        #(taken + offsets[trial] - $realtime);
-      end else begin
-        @(posedge clk_stor);
-        #(offsets[trial]);
-      end
-      beats_before = u_stream.beats_in_reset;
-      rst_core_n = 1'b0;
-      ctl_start = 1'b0;
-      u_dac.session_active = 1'b0;
-      session_running = 1'b0;
-      side = offsets[trial] < 0.0 ? "before" : "after";
-      $display("%t ns reset_ready: trial %0d, rst_core_n fell %.1f ns %s the clk_stor edge that takes beat %0d of block %0d",
-               $realtime, trial, offsets[trial] < 0.0 ? -offsets[trial] : offsets[trial], side,
-               beats[trial], word(0, S_EVENTS));
-
-      // Beats taken after the fall belong to the cut block, even the first
-      // beats of a block begun then, so the stream moves on to the next
-      // start only once the port has closed
-      fork
-        begin
-          wait (!stor_tready);
-          if (u_stream.sync_waiting && u_stream.sync_ident == SYNC_MARK)
-            release_stream();
-          else
-            u_stream.skip_request = 1'b1;
-        end
-        begin
-          repeat (cycles[trial])
-            @(posedge clk_core);
-          #(0.5 * core_ns);
-          rst_core_n = 1'b1;
-        end
-      join
-      $display("%t ns reset_ready: rst_core_n released after %0d core cycles, %0d beats taken after the fall",
-               $realtime, cycles[trial], u_stream.beats_in_reset - beats_before);
-      if (u_stream.beats_in_reset != beats_before)
-        trials_with_beats++;
-      core_wait(8);
-
-      // Every block of the next start is admitted and played
-      for (int i = 0; i < COUNTERS; i++)
-        baseline[i] = 32'h0;
-      program_session(1);
-      start_session(1);
-      finish_session(1, 1'b1);
-    end
-    $display("reset_ready: %0d of %0d core resets took beats after rst_core_n fell", trials_with_beats, READY_TRIALS);
-    if (trials_with_beats == 0)
-      fail("no beat was taken after rst_core_n fell, so no trial cut a block at the port");
   endtask
 
   // Each test runs in a process of its own, which keeps the built model small
@@ -1944,9 +1954,6 @@ module mudgee_rob_tb;
   `ROB_TEST(dac_ppm)
   `ROB_TEST(packets)
   `ROB_TEST(restart_regs)
-  `ROB_TEST(reset_ack)
-  `ROB_TEST(setpoint)
-  `ROB_TEST(reset_ready)
 
   initial begin
     real value;
@@ -1990,7 +1997,7 @@ module mudgee_rob_tb;
     power_up();
     if (!(test inside {"workload", "capacity", "reset_core", "reset_stor", "reset_dac",
                        "reset_reg", "window_full", "abandon", "seq_wrap", "dac_ppm",
-                       "packets", "restart_regs", "reset_ack", "setpoint", "reset_ready"})) begin
+                       "packets", "restart_regs"})) begin
       fail($sformatf("unknown test %s", test));
       test_done = 1'b1;
     end
