@@ -318,10 +318,12 @@ check was seen to fail on a copy of the RTL with the fault put back.
    * - L11
      - The gains were shown stable only at ``RATIO`` = 1.0.
      - minor
-     - The specification gives the loop gain for any ``RATIO`` and the
-       range over which the reset and largest gains are stable.
-     - not covered by a run, because ``dac_ppm`` runs at ``RATIO`` 1.0
-       only
+     - The specification gives the loop gain for any ``RATIO``, the linear
+       model's bound, and the lowest ``RATIO`` of usable playback for the
+       reset and largest gains at each lane count.
+     - run loop-1, closed-loop runs of the RTL outside the bench
+       (scripts/loop_sweep), which fail on an underflow above a stated
+       bound; the bench's loop runs are at ``RATIO`` 1.0 only
    * - L12
      - The scan table counted the two-lane flops.
      - minor
@@ -332,10 +334,10 @@ check was seen to fail on a copy of the RTL with the fault put back.
        ``rst_core_n`` fell, so beats were accepted while the core was in
        reset.
      - serious
-     - The ready flag is cleared at once by either reset and released on
-       clk_stor through a reset synchronizer of its own.
-     - the stream source in every run fails on ``stor_tready`` high at any
-       clk_stor edge with a reset low
+     - Row E3 replaces this fix. The storage side runs on through a core
+       reset, and the beats taken after the fall are discarded with the
+       block in transit.
+     - the stream source's check of ``stor_tready`` in every run, row E3
    * - L14
      - The capacity run cannot give the activity for power.
      - minor
@@ -496,3 +498,71 @@ The flow now stitches both designs by them (the derivative in run lanes2-1,
 the one-lane block in CI), and the one-lane block is signed off with its
 new chains in the release that carries the derivative, which has not been
 run yet.
+
+Review of release 1.2
+---------------------
+
+Three faults of release 1.2's RTL were found at both lane counts, with the
+failing cases below, and mended together. Each bench cover fails on the RTL
+of release 1.2 and passes on the mended RTL at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A read of ``START_SEQ`` waits for its acknowledge when
+       ``rst_core_n`` falls 122 ns after ``reg_req`` rose. ``reg_ack``
+       rises 77 ns later with the core still in reset, because the
+       register side's acknowledge synchronizer, which only ``rst_reg_n``
+       clears, still holds the acknowledge that the reset cut off. Swept
+       in steps of 12 ns, 7 of 24 reads and writes were acknowledged
+       during the reset, and a write of ``KP`` was lost to it.
+     - serious
+     - The register side keeps a clk_reg flag of the core reset, cleared
+       as the reset asserts and released two clk_reg edges after the core
+       leaves it, and takes an acknowledge only while the flag is high.
+       An interrupted access waits and is carried out after the reset.
+     - the register acknowledge trials of the ``reset_core`` run
+   * - E2
+     - The write side's count still holds the 3 or 4 entries that the DAC
+       side has read, and the interpolator stalls once the count reaches
+       16, so a ``SETPOINT`` of 4 or less asks for an empty FIFO and one
+       of 15 or more for a fill that the count never reaches. At 4 the
+       port underflowed 7 times in 6,000 cycles, and at 17 or more ``inc``
+       fell to 0 and the stream stalled.
+     - serious
+     - Writes of ``SETPOINT`` store 8 to 12, which holds the fill off
+       empty and below 15 with margin at every stored set point.
+     - the register map checks and the playback at the lowest and highest
+       stored set points in ``restart_regs``
+   * - E3
+     - ``rst_core_n`` cleared ``stor_tready`` between clk_stor edges, so
+       the stream source and the storage side could resolve a last beat
+       presented near that edge apart. The storage side then discarded
+       the next good block after the flush, or took the beat sent again as
+       a malformed packet.
+     - serious
+     - ``stor_tready`` changes only at clk_stor edges while ``rst_stor_n``
+       is high. After ``rst_core_n`` falls it falls at the third rising
+       edge of ``clk_stor`` (the fourth if the fall lies within a setup
+       time of the first edge), and the block in transit then is
+       discarded to its last beat, and nothing more.
+     - the storage port trials of the ``reset_core`` run
+   * - E4
+     - ``rst_core_n`` cleared the output FIFO's write control between
+       clk_core edges while the pointer and the words kept clocking, so the
+       pointer could advance past a word that kept the sample of 16 writes
+       earlier, which the DAC side could present. ``rst_stor_n`` did the
+       same to the ingress FIFO.
+     - serious
+     - The write side of each FIFO, and the logic that feeds it, takes its
+       domain's reset through two more flops, so that it changes only at
+       its clock's edges. The flush request alone is set at once.
+     - the reset crossings of sign-off; a zero-delay simulation cannot
+       show it

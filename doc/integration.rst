@@ -166,9 +166,11 @@ Any domain can also be reset alone, in the middle of traffic.
    * - ``rst_core_n``
      - The engine returns to idle with every register at its reset value and
        the counters cleared. Both FIFOs are flushed. ``stor_tready`` falls
-       within four ``clk_stor`` edges, and the storage side then discards
-       the rest of the block that the reset cut. ``dac_valid`` falls within
-       four ``clk_dac`` edges.
+       at the third rising edge of ``clk_stor`` after the fall (the fourth
+       if the fall lies within a setup time of the first edge), and the
+       block in transit then is discarded to its last beat, and nothing
+       more. ``dac_valid`` falls within four ``clk_dac`` edges. A register
+       access that the reset interrupts is carried out after it.
    * - ``rst_stor_n``
      - The ingress FIFO is flushed and ``stor_tready`` is low. The block
        that was being written is abandoned and played as missing, with zeros
@@ -315,8 +317,9 @@ The register port uses a four-phase handshake on ``clk_reg``. You raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid and hold
 them until ``reg_ack`` rises, then lower ``reg_req``, and you may start the
 next access once ``reg_ack`` is low again. The registers live on clk_core,
-so an access takes a few cycles of each clock, and ``reg_ack`` never rises
-while the core is in reset. The interface specification, Register port,
+so an access takes a few cycles of each clock. ``reg_ack`` never rises
+while the core is in reset or leaving it, and an access that a core reset
+interrupts waits and is carried out after the reset. The interface specification, Register port,
 gives the sequence and the register map.
 
 Scan

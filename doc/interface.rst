@@ -204,10 +204,15 @@ paired in order into entries of two beats, and an entry also closes at every
 beat with ``stor_tlast`` high, so a malformed packet never shifts the blocks
 that follow it.
 
-``stor_tready`` falls asynchronously when ``rst_stor_n`` or ``rst_core_n``
-falls, so no beat is transferred at any edge of ``clk_stor`` after the fall.
-It rises only after both resets have risen and both sides of the ingress
-FIFO have run their flush. It also falls when the ingress FIFO is full,
+``stor_tready`` falls asynchronously when ``rst_stor_n`` falls, so no beat
+is transferred at any edge of ``clk_stor`` after that fall. While
+``rst_stor_n`` is high it changes only at rising edges of ``clk_stor``. After
+``rst_core_n`` falls it falls at the third rising edge of ``clk_stor`` (the
+fourth if the fall lies within a setup time of the first edge), so beats can
+still be taken up to that edge. The block in transit then is discarded to its
+last beat, and every other block is kept. ``stor_tready`` rises only after
+both resets have risen and both sides of the ingress FIFO have run their
+flush. It also falls when the ingress FIFO is full,
 which happens when the engine is idle or when a block that is too early
 waits for admission.
 
@@ -291,7 +296,9 @@ Start and status
      - Entered from idle when ``ctl_start`` is high. In the first cycle every
        slot is emptied, the head is loaded from ``START_SEQ``, the head
        timestamp from ``START_TS``, and the phase increment from ``RATIO``,
-       and any block still being parsed is discarded to its last beat.
+       and any block whose header the core has taken, a held block
+       included, is discarded to its last beat without a count. Whether a
+       packet in transit at a stop is taken before the start is free.
        Blocks are then admitted, but the timeline, the reader and the
        interpolator do not move, and no deadline is declared. After
        ``PRIME_CYCLES`` core cycles the state becomes playing.
@@ -315,13 +322,15 @@ The window and its counters keep their contents in idle and stopping.
    * - 1:0
      - state code
    * - 2
-     - an early block waits for admission at the head of the ingress FIFO
+     - an early block waits for admission at the head of the ingress FIFO,
+       while priming or playing
    * - 3
-     - the phase increment is held at a limit of its range
+     - the last rate loop update was clamped at a limit of ``inc``'s range
    * - 4
      - an output underflow has been counted since the last start
    * - 5
-     - a block has been declared missing since the last start
+     - a block has been declared missing since the last start, a block
+       abandoned by a storage reset included
    * - 6
      - the storage side of the ingress FIFO is in reset or flushing
    * - 7
@@ -343,8 +352,9 @@ handshake on ``clk_reg``.
 
 The registers live in the clk_core domain, so an access takes a few cycles of
 each clock. ``reg_ack`` never rises while ``rst_core_n`` is low or while the
-core logic is leaving reset. A request made while the core is in reset waits
-and is carried out once the core leaves reset. A request made in any cycle
+core logic is leaving reset. A request made while the core is in reset, or
+one whose access a core reset interrupts, waits and is carried out once the
+core leaves reset. A request made in any cycle
 after ``rst_reg_n`` rises is accepted, though its acknowledge can take a few
 more cycles than usual. Reads have no side effects. A write to a read-only or
 unmapped address is acknowledged and ignored, and a read of an unmapped
@@ -402,7 +412,8 @@ on writes.
      - RW
      - 5
      - 8
-     - output FIFO fill that the rate loop aims at, in FIFO entries
+     - output FIFO fill that the rate loop aims at, in FIFO entries, 8 to
+       12
    * - 0x07
      - ``DEADLINE_MARGIN``
      - RW
@@ -414,7 +425,7 @@ on writes.
      - RW
      - 16
      - 4096
-     - length of priming in core cycles
+     - length of priming in core cycles, 0 acts as 1
    * - 0x09
      - ``START_SEQ``
      - RW
@@ -462,7 +473,8 @@ on writes.
      - R
      - 32
      - 0
-     - blocks admitted
+     - headers admitted, so a block sent again after a malformed copy
+       counts again
    * - 0x11
      - ``LATE``
      - R
@@ -498,7 +510,8 @@ on writes.
      - R
      - 32
      - 0
-     - blocks declared missing at their deadline
+     - blocks declared missing, at their deadline or when a storage reset
+       abandons them, each once
    * - 0x17
      - ``UNDERFLOW``
      - R
@@ -553,14 +566,17 @@ registers.
 
 ``KP`` and ``KI`` reset to the same values at both grades, because the
 loop's gain from ``inc`` to the fill, counted in FIFO entries, does not
-depend on ``LANES``. The reset values keep the loop stable for ``RATIO``
-above 0x0098EAE (0.0373), and the largest values (0xFFFF for both) for
-``RATIO`` above 0x02572D6 (0.1463). The specification derives these
-bounds.
+depend on ``LANES``. With the reset values, settled playback counts no
+underflow at any stored ``SETPOINT`` for ``RATIO`` from 0x016C8B4 (0.089)
+with one lane and from 0x011A9FC (0.069) with two. With the largest values
+(0xFFFF for both) it does so from 0x06147AE (0.38) with one lane and from
+0x051EB85 (0.32) with two. The specification derives these bounds.
 
 Writes of ``RATIO`` above 0x1010000 store 0x1010000. Writes of ``RATE``
-above 0x2000000 store 0x2000000. Writes of ``DEADLINE_MARGIN`` below 18 store
-18, and above 64 store 64. Reads return the stored value.
+above 0x2000000 store 0x2000000. Writes of ``SETPOINT`` below 8 store 8, and
+above 12 store 12. Writes of ``DEADLINE_MARGIN`` below 18 store 18, and above
+64 store 64. The clamps compare the bits within the register's width, so a
+write of 0x2000000 to ``RATIO`` stores 0. Reads return the stored value.
 
 ``RATIO``, ``RATE``, ``START_SEQ``, ``START_TS_LO``, ``START_TS_HI`` and
 ``PRIME_CYCLES`` are used when priming begins, so a write during playback
@@ -628,7 +644,8 @@ is still filling then. A packet that ends early or late is counted in
 ``MALFORMED``. If it was admitted and its slot is still filling, the slot
 returns to empty, so that a good copy can still be admitted. A slot that was
 declared missing meanwhile stays missing. A packet that ends before its header is complete
-gets no decision.
+gets no decision. A packet whose 34th beat lacks ``stor_tlast`` is malformed
+at that beat, so its slot returns to empty and never becomes valid.
 
 Deadline
 ~~~~~~~~
@@ -674,9 +691,10 @@ Reset of one domain
    * - ``rst_core_n``
      - Resets the core logic: state idle, every register to its reset value,
        counters cleared. Both FIFOs are flushed. ``stor_tready`` falls at
-       once. The storage side discards the rest of a block that was cut by
-       the reset, up to its last beat, and nothing more. The DAC side shows
-       ``dac_valid`` low, as DAC output gives.
+       the third rising edge of ``clk_stor`` after the fall (the fourth if
+       the fall lies within a setup time of the first edge), and the block
+       in transit then is discarded to its last beat, and nothing more.
+       The DAC side shows ``dac_valid`` low, as DAC output gives.
    * - ``rst_stor_n``
      - Flushes the ingress FIFO. A block that the core was writing is
        abandoned like one that missed its deadline, so its slot becomes

@@ -320,7 +320,7 @@ and blocks H and H+1 are decided.
        samples, and 1064 plays its own data in turn.
    * - margin ceiling
      - Write ``DEADLINE_MARGIN`` = 127 and read back 64, then run the
-       window-full case. Repeat it at the floor of 16.
+       window-full case. Repeat it at the floor of 18.
    * - reset-abandoned block
      - Playing with the reader in block 1000, assert ``rst_stor_n`` for 8
        clk_stor cycles after 20 of the 34 beats of block 1010. The slot of
@@ -352,8 +352,9 @@ and blocks H and H+1 are decided.
        62 and 63, and 1064 plays its own data 64 blocks later.
    * - malformed, then a good copy
      - Send block 1020 with ``stor_tlast`` on its 4th beat, then a good copy.
-       ``MALFORMED`` and ``ADMITTED`` count 1 each, and 1020 plays its own
-       data. Repeat with the first copy 35 beats long.
+       ``MALFORMED`` counts 1 and ``ADMITTED`` 2, since both headers are
+       admitted, and 1020 plays its own data. Repeat with the first copy 35
+       beats long, with the same counts.
    * - malformed after abandon
      - Block 1030 is admitted late and abandoned at its deadline while
        filling, and its packet then ends after 20 beats. The slot stays missing

@@ -46,10 +46,13 @@ with the extracted SPEF of that corner. The tables below are copies of those
 files from the two builds of release 1.2 on the flow content of
 ``77eea9d``, run route-11 (``mudgee_rob``) and run lanes2-2
 (``mudgee_rob_lanes2``). The first line of each names the
-generator, the corner, the database and the SPEF that it read. A latency is
-the mean late arrival of a group's pins, and the capture rows give the
-latest capture register arrival of each macro (latency) and its margin. The
-macro clock pins are timed with the SRAMs' typical-only view, so the
+generator, the corner, the database and the SPEF that it read. A sink's
+nominal arrival lies midway between its early and late arrivals. A group's
+latency is the mean nominal arrival of its pins, and its achieved offset is
+that latency less the mean nominal arrival of the ordinary clk_core
+registers. A capture row gives the macro read clock pin's own nominal
+arrival as its latency and offset, and the capture rule's margin at that
+macro. The macro clock pins are timed with the SRAMs' typical-only view, so the
 offsets and margins are estimates.
 
 .. csv-table:: Achieved at ss, one lane (run route-11)

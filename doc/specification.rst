@@ -495,13 +495,12 @@ first schedule has two groups.
      - offset
      - reason
    * - ``sram_read``
-     - ``clk1`` of the eight banks
+     - ``clk1`` of the eight banks and of the descriptor macro
      - +0.2 ns
-     - Each capture register must be clocked before its bank's next rising
+     - Each capture register must be clocked before its macro's next rising
        ``clk1`` edge.
    * - ``sram_write``
-     - ``clk0`` of the eight banks, ``clk0`` and ``clk1`` of the descriptor
-       macro
+     - ``clk0`` of the eight banks and of the descriptor macro
      - 0
      - The macros' clock pins always form groups of their own, because the
        tree builder otherwise puts them on a separate tree at an unplanned
@@ -569,8 +568,9 @@ between the two clock paths. Each bank's capture registers and its ``clk1``
 pin must therefore hang close together on one branch of the tree. The
 capture registers sit behind a clock gate, and the rule applies to the gated
 clock as it reaches them. The descriptor macro's read port has the same
-property with its clocks at 0, so the register that takes its read data must
-meet the same rule against the descriptor's clock. ``scripts/check_skew.tcl``
+property, with its ``clk1`` in ``sram_read`` at +0.2 ns, so the register that
+takes its read data must meet the same rule against the descriptor's
+``clk1``. ``scripts/check_skew.tcl``
 checks the rule at ss and at ff for every register that takes macro read
 data, the descriptor's included.
 
@@ -656,22 +656,33 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Each asynchronous FIFO is reset from both of its domains, but
 its two pointers, and the DAC side's underflow count, have no reset. A reset
 puts its own side into the flush state, which asks the other side for a
-flush and stops using the FIFO. Each pointer is cleared on its own clock only
+flush and stops using the FIFO. The flush request is set as the reset
+asserts. The rest of a write side, and the logic that feeds it, takes its
+domain's reset through two more flops, so that it enters and leaves reset
+at its clock's edges and the pointer never advances past a word that was not
+written whole. Each pointer is cleared on its own clock only
 inside the flush handshake, after the other side has seen the request
 through its synchronizer and stopped as well. A running domain therefore
 never sees the other side's pointer jump or move back, no asynchronous clear
 reaches its logic, and no stale or partly written entry is read. At power-up
 both resets are low together, the pointers start unknown, and the same
 handshake clears them once both resets have risen. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The register side takes an
+acknowledge only while its own synchronizer of the core reset is high, so an
+access that a core reset interrupts is carried out after the reset.
 
 A core reset returns the engine to idle with its registers and counters at
 their reset values. A storage reset flushes the ingress and abandons the
 block being written. A DAC reset flushes the output FIFO and holds the
 timeline, the reader, the interpolator and the rate loop's integrator, so
 playback resumes at its old rate. A register port reset clears only the
-handshake. The storage side keeps a mid-block flag, and after a core reset it
-discards only the rest of a block that the reset cut. The exact outcomes,
+handshake. The storage side keeps running through a core reset, and
+``stor_tready`` changes only at ``clk_stor`` edges while ``rst_stor_n`` is
+high. It falls at the third rising edge of ``clk_stor`` after ``rst_core_n``
+falls (the fourth if the fall lies within a setup time of the first edge),
+once the ingress FIFO's write side has seen the flush request. The storage
+side keeps a mid-block flag, so the block in transit then is discarded to
+its last beat, and nothing more. The exact outcomes,
 which the reset runs check, are given in the interface specification, Reset
 of one domain.
 
@@ -1164,25 +1175,64 @@ clk_core and clk_dac that ``inc`` can follow. An offset of 100 ppm needs
 ``inc`` trimmed by 1,678 units, and the upper limit of 1 + 2^-8 leaves
 3,906 ppm above a ``RATIO`` of 1.0. The largest ``KP`` that the register
 holds gives ``b KP`` = 0.195, which keeps both poles inside the unit circle.
-The delays of the fill count and of the update pipeline are a few cycles
-against the 64 of an update and are left out.
 
-The loop is stable while ``b KI`` > 0 and ``2 b KP + b KI`` < 4. Because
-``b`` grows as ``RATIO`` falls, that sets the lowest ``RATIO`` at which a
-pair of gains can be used.
+The linear model is stable while ``b KI`` > 0 and ``2 b KP + b KI`` < 4.
+Because ``b`` grows as ``RATIO`` falls, its bound puts a pole at -1 at
+``RATIO`` 0.0373 with the reset gains and 0.1463 with the largest. Near that
+bound the loop's alternating mode is barely damped, and what the model
+leaves out feeds it: the fill is a whole number of entries, the write side's
+count lags the DAC side's reads by the 3 or 4 entries that its read pointer
+takes to cross back, an update takes effect 3 cycles after its sample, and
+at a low ``RATIO`` the timeline lets the interpolator write in bursts of
+about 1 / (``LANES`` x ``inc``) entries, which the sample taken every 64
+steps can alias. The lowest usable ``RATIO`` is therefore taken from
+closed-loop runs of the RTL, which has all of these (run loop-1): blocks in
+order with none missing, rated clocks, ``RATE`` matched to ``RATIO``, 8,000
+cycles to settle and 300,000 measured. Only ``SETPOINT`` 8 counted
+underflows near the bound. It was run in steps of 0.5% up to ``RATIO``
+0.6, and of 0.1% above the highest underflow that those steps found, and
+the usable bound lies about 10% above the highest ``RATIO`` at which it
+counted one. At that bound, and in steps of 0.5% above it to 0.6, no run
+counted an underflow, with every stored ``SETPOINT`` at 0 and +-300 ppm and
+three start phases at the bound itself.
 
 .. list-table::
    :header-rows: 1
 
    * - gains
-     - ``2 KP + KI``
-     - stable for ``RATIO`` above
+     - linear bound
+     - underflow up to, one lane and two
+     - usable from, one lane
+     - usable from, two lanes
    * - reset values, 0x6000 and 0x0400
-     - 50,176
-     - 0.0373 (0x0098EAE)
+     - 0.0373
+     - 0.0804, 0.0623
+     - 0.089 (0x016C8B4)
+     - 0.069 (0x011A9FC)
    * - largest, 0xFFFF and 0xFFFF
-     - 196,605
-     - 0.1463 (0x02572D6)
+     - 0.1463
+     - 0.343, 0.2907
+     - 0.38 (0x06147AE)
+     - 0.32 (0x051EB85)
+
+The underflows come in narrow bands rather than below one ratio, and their
+count in a band changes with the clocks' start phases, so the bounds rest on
+the steps and run lengths above and carry a margin of about 10%.
+
+``SETPOINT`` is stored in the range 8 to 12 entries. The count that the
+loop reads is the write side's, which still holds the 3 or 4 entries that the
+DAC side has read until its read pointer has crossed back, so the DAC side
+sees about 4 entries fewer than the count, and a set point of 4 or less asks
+for an empty FIFO. The interpolator stalls once the count and the entry just
+written reach 16, so the count sampled at an update is at most 15, and from
+a set point of 15 on the error is never positive and the integrator only
+runs down. At 8 the DAC side keeps about 4 entries (65 ns of its reads)
+against the fill's swing, which run loop-1 gives as 6 to 9 at the reset
+gains and ``RATIO`` 1.0 and 5 to 11 at the largest gains and ``RATIO``
+0.5275. At 12 the highest count seen there was 14, one below the ceiling.
+Near the lowest usable ``RATIO`` below, set points of 11 and 12 reach the
+ceiling, and ``OVERFLOW`` counts the cycles in which the interpolator waits
+for room (at most 778 in 300,000), with no underflow.
 
 The loop settles where the interpolator's production equals the DAC's
 consumption, at ``inc`` = ``RATE`` x 78.75 / (``LANES`` x 61.44). ``RATE``,
@@ -1214,7 +1264,7 @@ FIFO and the reset value of ``SETPOINT``. They cover 130 ns of the DAC's
 reads while the rate loop settles, and leave 8 entries of room, so the
 interpolator does not stall while the DAC side waits. The timeline-paced
 interpolator fills them in about 10 core cycles. The rate loop then moves
-the fill to ``SETPOINT``, whatever its value.
+the fill to ``SETPOINT``, whatever its stored value from 8 to 12.
 
 Deadline margin and priming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,7 +30,30 @@ block `mudgee_rob` and the two-lane derivative `mudgee_rob_lanes2` for the
 the bench, and each design has its own configuration, build folder and
 targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 
-**Release 1.2 is the flow content of commit `77eea9d`, for both designs.**
+**The RTL after release 1.2 mends three faults at both lane counts
+(`2d8b756`), and both designs are being laid out again from it; neither is
+signed off on it yet.** The register port no longer takes an acknowledge
+that a core reset cut off, so an interrupted access is carried out after
+the reset. `SETPOINT` writes store 8 to 12, where the loop keeps the fill
+off empty and below the 15 entries that its count can reach. `stor_tready`
+changes only at `clk_stor` edges while the storage side runs through a core
+reset, and the write side of each asynchronous FIFO, with the logic that
+feeds it, takes its reset at its clock's edges. The design review, Review
+of release 1.2, gives the failing cases (rows E1 to E4). The bench's
+`reset_core` and `restart_regs` runs test the first three and fail on the
+RTL of release 1.2 (`f5c1603`), and the bench keeps its twelve runs. Run
+loop-1 (runs/loop_1.rst) chose the set point range and gives the lowest
+`RATIO` of usable playback for the reset and largest gains, which the
+specification, Rate loop gains, now states in place of the linear model's
+bound.
+Both designs are built side by side from an empty build folder in one clean
+checkout of `2d8b756` (`make views THREADS=6` and `make views-lanes2
+THREADS=7`, runs route-12 and lanes2-3); a later commit that changes
+nothing under `rtl/`, `flow/` or `constraints/` leaves their stages as they
+are. Until they are signed off, the figures below are release 1.2's.
+
+**Release 1.2 is the flow content of commit `77eea9d`, for both designs,
+on the RTL before the mend.**
 In two clean checkouts of one commit (`003b300`, whose stage inputs are
 those of `77eea9d`), with the lock in place, the one-lane block's sign-off
 ended SIGNOFF PASS for mudgee_rob (run route-11, runs/route_11.rst) and
@@ -45,12 +68,11 @@ among them. Neither build folder was empty at that commit: each was begun
 empty at an earlier commit and moved forward with `git pull`, and a stage
 is redone when its inputs' content changes, so every stage ran on the
 content that its record names. The two designs were built in two checkouts,
-not side by side in one. A clean checkout of `4d0d64c` with an empty build
-folder was started with both designs side by side to close that (`make
-signoff THREADS=7` and `make signoff-lanes2 THREADS=8`): at this commit the
-one-lane build had ended detailed route with 0 markers and was in its ECO
-stage, and the derivative was in global route. Release 1.1 (`0a0cd37`, run
-route-10) was the last one-lane release built from an empty folder.
+not side by side in one. A clean checkout of `4d0d64c` begun with both
+designs side by side was lost with its build folder before it ended, and the
+one-checkout build is now that of the mended RTL above. Release 1.1
+(`0a0cd37`, run route-10) was the last one-lane release built from an empty
+folder.
 
 The derivative's clk_core tree missed its limits in run lanes2-1 because of
 its trunk, one crowded tap and the tree builder's depth (run tree-1,
@@ -169,7 +191,9 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| release 1.2 | signed off: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Open: neither build was begun from an empty folder at that commit, and the two designs ran in two checkouts rather than side by side in one. A clean checkout of `4d0d64c` with an empty build folder was started with `make signoff THREADS=7` and `make signoff-lanes2 THREADS=8` side by side; at this commit the one-lane build was in its ECO stage (detailed route ended with 0 markers) and the derivative in global route, and both go on from there when run again in that checkout. That checkout stays at `4d0d64c`, whose tree and ECO scripts are those of release 1.2 |
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). Open: the layout and sign-off of both designs on it. Route-12 (one lane) and lanes2-3 (two lanes) are being built in one clean checkout of `2d8b756` from an empty build folder |
+| release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
+| lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
 | clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two at ss. At one lane the leaf split raised the unscheduled skew at ss from 0.455 to 0.532 ns (at most 0.7): the latest ordinary registers now sit on the far half of a split leaf, `clk_core_south_1_2_2_leaf_2_split` (runs/route_11.rst) |
 | slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-11 worst 0.481 ns at bank 1's `addr1[3]`, lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
@@ -177,15 +201,16 @@ derivative figure below is from lanes2-2 unless marked.
 | ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid |
 | data-flow placement in the south region (one lane) | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt). But the output FIFO sits about 800 um west of the DAC pins on the east edge. Unit fences (run place-7) cost 6.6 ns before repair (place-8), and port buffers fixed at their pins (run place-10) moved the FIFO only 19 um. The derivative's FIFO lies at the east edge |
 | long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 33% and 4.7% of route-11's routed wire (1.317, 1.077 and 0.150 m of 3.215 m) and 41%, 34% and 4.7% of lanes2-2's (1.667, 1.370 and 0.192 m of 4.084 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
-| size | 49,746 cells at synthesis against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
-| surviving mutant | one, in the descriptor status queue; its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too |
+| size | 49,728 cells at synthesis of the mended RTL (49,746 in release 1.2) against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
+| surviving mutants | two of 30 on the mended RTL (28 caught, control 20 of 20). One is in the descriptor status queue: its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too. The other holds `test_mode` at 0 in the core's edge-timed reset: it changes nothing while `test_mode` is low, as the interface requires in operation, and with `test_mode` high it gives the same reset two edges later, which no port rule tells apart; six runs with `test_mode` held high passed with and without it. It is open, without a test |
 | repeated code | closed in the flow: the leaf block of flow/cts.tcl and the slow-load filter of flow/macro_repeaters.tcl are one procedure each (`leaf_buffer`, `slow_loads`) since release 1.2. On route-11's databases at its thread counts, the changed tree stage and ECO stage wrote databases equal to route-11's byte for byte (run refactor-1, runs/refactor_1.rst); the derivative was not run with them. The stamps redo both stages in a build of a later commit. What `duplicates` still lists in the flow is alike in shape alone: the antenna loops of the detailed route and ECO stages, and two fault targets in flow/flow.mk |
 
 ## Targets against results
 
 ### mudgee_rob
 
-Figures from run route-11, release 1.2 (the flow content of `77eea9d`): its
+Figures from run route-11, release 1.2 (the flow content of `77eea9d`, the
+RTL before the mend): its
 sign-off run in `build/signoff/full` of its checkout, recorded in
 runs/signoff.csv, and the project's own checks on the same `final.odb` with
 its extracted SPEF. Route-10's figures (release 1.1, `0a0cd37`) follow in
@@ -228,7 +253,8 @@ typical-only timing view and is an estimate.
 
 ### mudgee_rob_lanes2
 
-Figures from run lanes2-2, on the flow content of `77eea9d`: its sign-off
+Figures from run lanes2-2, on the flow content of `77eea9d` (the RTL before
+the mend): its sign-off
 run in `build/lanes2/signoff/full` of its checkout at `003b300`, recorded in
 runs/signoff.csv under the derivative's name (the same figures as its
 earlier sign-off at `1ceb8a9`), and the project's own checks
