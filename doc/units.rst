@@ -226,6 +226,12 @@ writer waits for the reader's run flag). A read reset starts at the
 request. Every crossing signal is a flip-flop output taken through
 ``rob_sync``, whose chains are reset by the receiving domain.
 ``write_open`` is low from the cycle in which the writer sees a request.
+The write side takes ``write_sync_rst_n`` as well, its domain's reset taken
+again through two flops at ``write_clk`` edges (``core_reset_edges`` and
+``stor_reset_edges`` in the top level, bypassed in test mode). Every write
+side flop resets on it but ``need``, which ``write_rst_n`` sets at once, so
+that the reader stops as early as before while the pointer, the words and
+the control that moves them change only at edges.
 
 Control and registers
 ---------------------
@@ -328,6 +334,7 @@ Playback side
 
 ``rob_reader``, ``rob_farrow`` and ``rob_rate`` run on clk_core with
 ``clk`` and ``rst_n``, the core reset after its synchronizer. ``rob_farrow``
+takes it at clk_core edges, as the output FIFO's write side does. ``rob_farrow``
 also takes ``scan_en`` as the test enable of its seven clock gates. It drops
 the runs in its pipeline when ``playing`` is low or ``dac_hold`` is high,
 because the output FIFO takes no entry then.
