@@ -128,9 +128,9 @@ module queue_driven (
   rob_ingress ingress (
     .clk_stor        (clk),
     .rst_stor_n      (rst_n),
+    .rst_stor_sync_n (rst_n),
     .clk_core        (clk),
     .rst_core_n      (rst_n),
-    .test_mode       (1'b0),
     .stor_tdata      (64'd0),
     .stor_tvalid     (1'b0),
     .stor_tlast      (1'b0),

@@ -23,6 +23,7 @@ module rob_fifo_flush #(
 ) (
   input  logic                 write_clk,
   input  logic                 write_rst_n,
+  input  logic                 write_sync_rst_n,
   input  logic                 write_enable,
   input  logic [WIDTH-1:0]     write_data,
   output logic [ADDR_BITS:0]   write_fill,
