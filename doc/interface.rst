@@ -247,7 +247,11 @@ request through its synchronizer of two ``clk_dac`` stages. After
 ``rst_core_n`` falls that is at the third rising edge of ``clk_dac`` at the
 latest, or the fourth if ``rst_core_n`` falls within a setup time of the
 first edge. Entries already visible may be presented up to that edge, and
-from the following edge ``dac_valid`` is low.
+from the following edge ``dac_valid`` is low. The output FIFO's write side
+runs to the second rising edge of ``clk_core`` after the fall, so the
+interpolator can write one more entry, the next in sequence, at the first
+(two if the fall lies within a setup time of a ``clk_core`` edge), and it
+can be presented too.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +259,11 @@ from the following edge ``dac_valid`` is low.
    * - event
      - DAC port
    * - ``rst_core_n`` low
-     - Entries already in the FIFO may still be presented on the next three
-       rising edges of ``clk_dac`` (four if ``rst_core_n`` falls within a
-       setup time of the first), until the DAC side's flush begins.
+     - Entries in the FIFO, and the one or two more that the interpolator
+       can write after the fall, may still be presented
+       on the next three rising edges of ``clk_dac`` (four if
+       ``rst_core_n`` falls within a setup time of the first), until the
+       DAC side's flush begins.
        ``dac_valid`` is low from the following edge, and the samples hold
        the last entry. After the reset the engine is idle, and
        ``dac_valid`` stays low until the first entry of the next start.
