@@ -531,7 +531,11 @@ Checks
 
 ``make flow-ci`` fails on an unconstrained endpoint, a query in either SDC
 that matches nothing, a timing exception that covers no path, an illegal
-macro, or a supply pin that is not on VDD or VSS. The power grid stage fails
+macro, or a supply pin that is not on VDD or VSS. An endpoint that the
+timer lists as unconstrained counts as constrained only when a max-delay
+exception times a path to it. In shift mode that holds for the first flop of
+``core_reset_edges`` and ``stor_reset_edges``, whose D test mode connects to
+the reset port, which the SDC bounds to one shift period. The power grid stage fails
 on its own when ``check_power_grid`` finds a supply shape or pin that the
 grid does not reach.
 

@@ -61,14 +61,41 @@ foreach exception $exceptions {
 puts "flow-ci: $mode, [llength $exceptions] exceptions traced"
 
 # Unconstrained endpoints
+# check_setup also lists an endpoint whose only constraint is a path delay
+# exception, such as a reset port that test mode passes to a flop's D in
+# shift, so each listed pin is kept only if no max-delay path reaches it.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
-    fail "$mode: $count unconstrained endpoints"
-    puts $text
+set listed 0
+set unconstrained {}
+set by_exception {}
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> listed]} {
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set pin [matched_get_pins -quiet $name]
+        if {![llength $pin]} {
+            fail "$mode: unconstrained endpoint '$name' is not a pin"
+            continue
+        }
+        set ends [find_timing_paths -path_delay max -to $pin]
+        if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+            lappend by_exception $name
+        } else {
+            lappend unconstrained $name
+        }
+    }
+    if {[llength $unconstrained] + [llength $by_exception] != $listed} {
+        fail "$mode: check_setup counts $listed unconstrained endpoints, [llength $unconstrained] + [llength $by_exception] read"
+    }
+}
+if {[llength $unconstrained]} {
+    fail "$mode: [llength $unconstrained] unconstrained endpoints"
+    puts "  [join $unconstrained "\n  "]"
 } else {
-    puts "flow-ci: $mode, no unconstrained endpoint"
+    puts "flow-ci: $mode, no unconstrained endpoint ([llength $by_exception] held by a path delay exception alone)"
+    foreach name $by_exception { puts "  $name" }
 }
 
 # Check the macros are legal
