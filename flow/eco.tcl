@@ -102,6 +102,10 @@ step_done "clock leaves"
 remove_fillers
 
 # Report the figures
+# cap_pins_ss counts the macro outputs loaded above the share of their
+# capacitance limit that the output buffers below take.
+source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
+set output_share 0.97
 # Functional mode holds scan_en at 0, which the flow frees for repair. Hold
 # is also reported with scan_en free, which covers the shift paths.
 proc report_figures {label} {
@@ -118,6 +122,7 @@ proc report_figures {label} {
         hold_wns_ff [sta::worst_slack -min -corner $fast] \
         hold_wns_ss [sta::worst_slack -min -corner $slow] \
         slew_pins_ss $slew_pins \
+        cap_pins_ss [llength [loaded_macro_outputs $slow $::output_share]] \
         hold_wns_ff_scan_free $free_hold_ff \
         hold_wns_ss_scan_free $free_hold_ss]
     unset_case_analysis [get_ports scan_en]
@@ -214,10 +219,10 @@ proc legalize_changes {placed} {
 # floating-point fault in the detailed placer's macro test when no
 # detailed_placement had run in the session. Every cell is locked then, so
 # nothing moves.
-source $::env(PROJECT_ROOT)/flow/macro_repeaters.tcl
 legalize_changes $placed
 set repeaters [macro_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
 puts "eco: $repeaters macro repeaters"
+puts "eco: [output_buffers sky130_fd_sc_hd__buf_4 $slow $output_share] output buffers"
 # Repeat what the first round's repair and reroute left slow
 if {$eco_round > 1} {
     set repeaters [path_repeaters sky130_fd_sc_hd__buf_8 $reports/slew_eco_before.txt]
@@ -500,7 +505,7 @@ puts [read [open $reports/figures_eco_round_$eco_round.txt]]
 set worse {}
 foreach {key value} $after {
     set old [dict get $before $key]
-    if {$key eq "slew_pins_ss"} {
+    if {$key in {slew_pins_ss cap_pins_ss}} {
         set good [expr {$value == 0 || $value <= $old}]
     } else {
         set good [expr {$value >= 0 || $value >= $old}]
@@ -535,7 +540,7 @@ puts "eco: every figure clean or better than before"
 # the stage's result.
 set unclean {}
 foreach {key value} $after {
-    if {$key eq "slew_pins_ss" ? $value > 0 : $value < 0} {
+    if {$key in {slew_pins_ss cap_pins_ss} ? $value > 0 : $value < 0} {
         lappend unclean $key
     }
 }

@@ -197,3 +197,88 @@ proc path_repeaters {master report} {
     }
     return $count
 }
+
+# Macro outputs loaded near their capacitance limit
+# The limit is the macro view's max_capacitance for the pin's bus, and the
+# load is the net's extracted capacitance with every pin on it, diodes
+# included. In route-12 sign-off read 27.66 fF at the descriptor's
+# dout1[9] against 27.56 fF, while the ECO's own extraction and timer left
+# the pin under the limit, so the step takes every output above a share of
+# the limit. Each comes as its database pin, net, load and limit in farads.
+proc macro_output_limits {master} {
+    set file [open $::env(MACRO_VIEWS)/$master.lib]
+    set limits {}
+    set group ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(?:bus|pin)\s*\(\s*"?([^)"\s]+)"?\s*\)} $line -> name]} {
+            set group $name
+        }
+        if {$group ne "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set limits $group [expr {$value * 1e-12}]
+        }
+    }
+    close $file
+    return $limits
+}
+
+proc loaded_macro_outputs {scene share} {
+    set found {}
+    set limits {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        if {![dict exists $limits [$master getName]]} {
+            dict set limits [$master getName] [macro_output_limits [$master getName]]
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            regsub {\[\d+\]$} [[$iterm getMTerm] getName] "" bus
+            if {![dict exists $limits [$master getName] $bus]} continue
+            set limit [dict get $limits [$master getName] $bus]
+            set load [[get_nets [string map {\\ ""} [$net getName]]] capacitance $scene max]
+            if {$load > $share * $limit} {
+                lappend found [list $iterm $net $load $limit]
+            }
+        }
+    }
+    return $found
+}
+
+# Buffers beside loaded macro outputs
+# A buffer just outside the macro edge nearest the pin takes every load of
+# the net, so that the macro drives a short stub. The repair that follows
+# sizes it.
+proc output_buffers {master scene share} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round(2.0 * $dbu)}]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "output_buffers: no master $master" }
+    set count 0
+    foreach found [loaded_macro_outputs $scene $share] {
+        lassign $found iterm net load limit
+        set box [[$iterm getInst] getBBox]
+        lassign [$iterm getAvgXY] ok x y
+        set sides [list \
+            [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo - [$cell getHeight]}]] \
+            [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]] \
+            [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo - [$cell getWidth]}] $y] \
+            [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y]]
+        set nearest [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+        lassign $nearest bx by
+        set loads [get_pins -of_objects [get_nets [string map {\\ ""} [$net getName]]] -filter "direction == input"]
+        set options [list -load_pins $loads -buffer_cell $master -buffer_name eco_output_buffer \
+            -net_name eco_output_net -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]]
+        if {[llength $loads] > 1} {
+            lappend options -net [get_nets [string map {\\ ""} [$net getName]]]
+        }
+        set buffer [insert_buffer {*}$options]
+        set inst [sta::sta_to_db_inst $buffer]
+        puts [format "output_buffers: %s at (%.2f, %.2f) for %s, %.2f of %.2f fF" [$inst getName] \
+            [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] \
+            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+        incr count
+    }
+    return $count
+}
