@@ -48,9 +48,17 @@ specification, Rate loop gains, now states in place of the linear model's
 bound.
 Both designs are built side by side from an empty build folder in one clean
 checkout of `2d8b756` (`make views THREADS=6` and `make views-lanes2
-THREADS=7`, runs route-12 and lanes2-3); a later commit that changes
-nothing under `rtl/`, `flow/` or `constraints/` leaves their stages as they
-are. Until they are signed off, the figures below are release 1.2's.
+THREADS=7`, runs route-12 and lanes2-3, runs/route_12.rst and
+runs/lanes2_3.rst). Route-12's sign-off (`make signoff THREADS=6` at
+`9674374`) ended SIGNOFF FAIL on one item alone, `electrical`: the
+descriptor's `dout1[9]` carries 27.66 fF against its view's 27.56 fF at ss.
+Every other check (28 passed) and every project check passed on that
+database, with setup +0.412 ns at ss and hold +0.050 ns at ff. The row
+stands in signoff/pending with its figure. The ECO stage now puts a buffer
+beside each macro output loaded above 97% of its limit (`841ff46`), and the
+one-lane build was taken on from its ECO stage with it; the derivative
+reaches that stage after detailed route. Until both are signed off, the
+targets tables below hold release 1.2's figures.
 
 **Release 1.2 is the flow content of commit `77eea9d`, for both designs,
 on the RTL before the mend.**
@@ -191,7 +199,7 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). Open: the layout and sign-off of both designs on it. Route-12 (one lane) and lanes2-3 (two lanes) are being built in one clean checkout of `2d8b756` from an empty build folder |
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). Open: the layout and sign-off of both designs on it. Route-12 (one lane) and lanes2-3 (two lanes) are built in one clean checkout of `2d8b756` from an empty build folder; route-12's sign-off failed `electrical` on one macro output (27.66 against 27.56 fF, listed in signoff/pending), and its ECO stage was run again with the output buffers of `841ff46`. Then `make signoff` and `make signoff-lanes2`, `--record`, and `--release` in that build |
 | release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
