@@ -321,6 +321,7 @@ leave it out of the repository.
 | `make model` | the Murphi models of the window protocol (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the flow stages, each redone only when its inputs' content changes |
 | `make skew-check`, `make skew-check-final` | the skew schedule, insertion, skew, capture rule and hold-buffer checks after the tree or on the final database |
+| `python3 scripts/loop_sweep/run_sweep.py [sweeps]` | closed-loop runs of the RTL for the rate loop (outside CI): the set point table, the search for the lowest usable `RATIO`, repeats, dense grids, and `bounds`, which fails on an underflow above a bound that the documents state (runs/loop_1.rst) |
 | `make power-sources-check` | compares signoff/power_sources.toml (signoff/mudgee_rob_lanes2.power_sources.toml with `LANES=2`) with the power grid (regenerate it with scripts/power_sources.tcl) |
 
 Every stage runs at 8 threads unless you set `THREADS`. The test command is
@@ -336,7 +337,9 @@ s. CI's run of commit `003b300`, with the derivative's early run, passed in
 1,072 s. A dry run of `.ci/run` in a clean clone of `86df995` with an empty
 HOME passed in 1,248 s while two flow builds shared the machine. A later
 dry run in a clean clone of `e789689`, on a machine that two flow builds
-shared, passed in 1,210 s.
+shared, passed in 1,210 s. On the mended RTL a dry run in a clean clone of
+`9674374` with an empty HOME passed in 969 s while two flow builds shared
+the machine.
 
 | target | what it judges | time (s) |
 |---|---|---|
