@@ -89,15 +89,21 @@ The stated bounds sweep then ran on them (``--measure 300000 bounds``,
 Each count holds the 45 runs at the bound (set points 8 to 12, -300, 0 and
 +300 ppm, three start phases) and the steps of 0.5% above it to 0.6.
 
+After these runs the harness took the register addresses and the lane
+count from the bench's package instead of its own copies. The set point
+sweep, built again with that change, gave the same table but for the wall
+times; the other sweeps were not run again with it.
+
 What was not run
 ----------------
 
 - Only ``SETPOINT`` 8 ran on the dense grids, at 0 ppm and one start
   phase. The other set points ran at the bound itself and at ``RATIO`` 1.0
   and 0.5275.
-- The dense grids ran from a scratch copy of the runner's loop with the
-  grids above; the runner's ``dense`` sweep holds the same grids and was
-  not run in this form.
+- The dense grids ran from a scratch script with the grids above. The
+  runner's ``dense`` sweep holds the same grids and ran only its first case
+  before it was stopped to free the machine: the reset gains at one lane,
+  902 runs, 62 with underflow, the highest at 0.0804, as above.
 - No grid can show that no band lies between its steps, so the bounds
   carry a margin of about 10% and rest on the steps above.
 - Gains between the reset and the largest values were not run.

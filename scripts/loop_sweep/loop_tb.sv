@@ -4,11 +4,7 @@
 
 module loop_tb;
 
-`ifdef ROB_LANES
-  localparam int LANES = `ROB_LANES;
-`else
-  localparam int LANES = 1;
-`endif
+  import rob_tb_pkg::*;
 
   // Rated clock periods
   localparam real CORE_NS = 12.698;
@@ -16,20 +12,8 @@ module loop_tb;
   localparam real DAC_NS = 16.276;
   localparam real REG_NS = 40.0;
 
-  // Register map
-  localparam logic [7:0] REG_STATUS = 8'h01;
-  localparam logic [7:0] REG_RATIO = 8'h02;
-  localparam logic [7:0] REG_RATE = 8'h03;
-  localparam logic [7:0] REG_KP = 8'h04;
-  localparam logic [7:0] REG_KI = 8'h05;
-  localparam logic [7:0] REG_SETPOINT = 8'h06;
-  localparam logic [7:0] REG_INC = 8'h0C;
-  localparam logic [7:0] REG_FIFO_FILL = 8'h0F;
-  localparam logic [7:0] REG_ADMITTED = 8'h10;
+  // Register not in the bench's map
   localparam logic [7:0] REG_LATE = 8'h11;
-  localparam logic [7:0] REG_MISSING = 8'h16;
-  localparam logic [7:0] REG_UNDERFLOW = 8'h17;
-  localparam logic [7:0] REG_OVERFLOW = 8'h18;
 
   logic        clk_core;
   logic        clk_stor;

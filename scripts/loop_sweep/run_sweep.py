@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "loop_sweep"
 BENCH = ROOT / "scripts" / "loop_sweep" / "loop_tb.sv"
+PACKAGE = ROOT / "tb" / "rob_tb_pkg.sv"
 
 RESET_GAINS = (0x6000, 0x0400)
 LARGEST_GAINS = (0xFFFF, 0xFFFF)
@@ -63,7 +64,7 @@ def write_models(models):
 def build(lanes, threads):
     folder = BUILD / f"lanes{lanes}"
     binary = folder / "obj" / "loop_tb"
-    sources = sorted((ROOT / "rtl").glob("*.sv")) + [BENCH]
+    sources = sorted((ROOT / "rtl").glob("*.sv")) + [PACKAGE, BENCH]
     if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
         print(f"loop_sweep: {lanes} lane(s) up to date in {folder.relative_to(ROOT)}", flush=True)
         return
