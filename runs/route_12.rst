@@ -9,7 +9,11 @@ E4). It began from an empty build folder in a clean checkout of
 same checkout. Its sign-off run on the first final database failed one
 item, the capacitance on one macro output, and every other check and every
 project check passed. The ECO stage now buffers such outputs (``841ff46``),
-and the build was taken on from its ECO stage with it.
+and the build was taken on from its ECO stage with it. **On that final
+database the sign-off ended SIGNOFF PASS for mudgee_rob** (29 passed;
+frozen, rebuilt, levels, faults and record not applicable), and every
+project check passed. Its ``--record`` gives the one-lane rows of
+runs/signoff.csv. The release bars (``--release``) have not been run.
 
 How it ran
 ----------
@@ -122,12 +126,68 @@ Taken on at ``841ff46``
 -----------------------
 
 ``make views THREADS=6`` at ``841ff46`` redid the ECO stage, finish and the
-views from the routed database, and the sign-off follows on that final
-database.
+views from the routed database (15:10 to 15:58). The first round put
+``eco_output_buffer44142`` beside bank 3's ``dout1[26]`` (27.03 fF on the
+routed wires) and ended with the descriptor's ``dout1[9]`` above the share,
+with the antenna diode that its own round had added, and one slow pin. The
+second round put ``eco_output_buffer44159`` at (506.78, 530.21) um beside
+``dout1[9]`` (27.66 fF) and the path repeater of the first build, and ended
+with every figure clean: setup +0.412 ns at ss, hold +0.053 ns at ff, 0
+slow pins, 0 loaded macro outputs.
 
-``runs/route_12_routed.png`` is drawn from the run's ``final.def`` and
+At ``4a0a622``, which empties the list of open items and changes no stage
+input, ``signoff run signoff/mudgee_rob.toml -j 6 --record`` ran beside
+``make -k skew-check-final scan-shift-final reset-xcheck floorplan-check
+THREADS=3``, the two halves of ``make signoff``'s recipe, from 15:58 to
+16:33 (DRC 32 minutes).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 456 s
+   PASS  drc          3 of 3 items passed, 1916 s
+   SIGNOFF PASS mudgee_rob: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================================  ==========================================
+item                                           figure
+=============================================  ==========================================
+setup slack, func, ss / tt / ff                +0.412 / +4.203 / +4.723 ns
+hold slack, func, ss / tt / ff                 +0.262 / +0.112 / +0.050 ns
+setup and hold slack, shift, worst             +20.463 / +0.050 ns
+slew at ss                                     0 pins over, worst 0.443 ns (bank 7 ``addr0[1]``)
+clock pin slew at tt                           146.2 ps
+port skew, func / shift, ss                    0.118 / 0.309 ns
+static IR drop                                 0.32% (5.85 mV)
+power on the workload run, tt                  133.1 mW
+cell area, wire                                610,723 um2; 3.210 m
+wire, met1 / met2 / met3 / met4                1.311 / 1.078 / 0.675 / 0.146 m
+coverage, mutants                              99.58% lines, 98.84% branches; 28 of 30, control 20 of 20
+routing markers, DRC, LVS                      0, pass, pass
+=============================================  ==========================================
+
+The project's checks on the same database all passed. The skew check at ss
+gave clk_core insertion 3.394 ns and unscheduled skew 0.545 ns,
+``sram_read`` +0.310 ns and ``sram_write`` -0.057 ns, and capture margins
+from +0.128 ns (bank 2). At ff it gave 1.330 ns, 0.202 ns, +0.129 and
+-0.017 ns, and margins from +0.049 ns. At tt the clock pin slew was 0.148
+ns at the descriptor's ``clk1``. The hold cells were 116, 0.17% of the cell
+area. The scan shift checked 27,848 bits, none wrong, the reset X check
+passed its 50 checks, and every floorplan rule held.
+``runs/route_12_skew_table_ss.tsv`` and ``runs/route_12_skew_table_ff.tsv``
+are the tables that the skew check wrote on this database.
+
+``runs/route_12_routed.png`` is drawn from the run's last ``final.def`` and
 ``runs/route_12_congestion.png`` from its ``6_1_grt.odb``.
 
 .. image:: route_12_routed.png
 
 .. image:: route_12_congestion.png
+
+Not checked
+-----------
+
+- ``--release`` was not run in this build.
+- The run started at ``2d8b756``, and its sign-off ran at ``4a0a622``.
+  Between them no stage input changed but ``flow/eco.tcl`` and
+  ``flow/macro_repeaters.tcl``, which redid the ECO stage and what follows,
+  and flow/ci_checks.tcl, which no stage reads.
+- No second build of one commit was run.

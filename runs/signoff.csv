@@ -5,19 +5,19 @@ mudgee_rob,bench_workload_admitted_msps,59.834
 mudgee_rob,bench_workload_output_msps,61.441
 mudgee_rob,bench_workload_steady_from_ns,167456
 mudgee_rob,bench_workload_steady_to_ns,665902
-mudgee_rob,cell_area_um2,608425
+mudgee_rob,cell_area_um2,610723
 mudgee_rob,core_area_um2,6.12913e+06
 mudgee_rob,die_area_um2,6.23647e+06
-mudgee_rob,excepted_endpoints,38636
+mudgee_rob,excepted_endpoints,38660
 mudgee_rob,exceptions,39
-mudgee_rob,hold_slack_ns,0.041133
+mudgee_rob,hold_slack_ns,0.050393
 mudgee_rob,max_delays_ns,361.407
 mudgee_rob,period_ns,12.698
-mudgee_rob,power_mw,132.718
-mudgee_rob,setup_slack_ns,0.477143
-mudgee_rob,synth_cells,49746
-mudgee_rob,timed_endpoints,39896
-mudgee_rob,wire_length_um,3.21519e+06
+mudgee_rob,power_mw,133.096
+mudgee_rob,setup_slack_ns,0.411947
+mudgee_rob,synth_cells,49728
+mudgee_rob,timed_endpoints,39924
+mudgee_rob,wire_length_um,3.21029e+06
 mudgee_rob_lanes2,bench_cycles_per_block,31.9981
 mudgee_rob_lanes2,bench_samples_per_cycle,2.0001
 mudgee_rob_lanes2,bench_workload_admitted_msps,119.84

@@ -31,11 +31,13 @@ the bench, and each design has its own configuration, build folder and
 targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 
 **The RTL after release 1.2 mends three faults at both lane counts
-(`2d8b756`), and both designs are being laid out again from it; neither is
-signed off on it yet.** The register port no longer takes an acknowledge
-that a core reset cut off, so an interrupted access is carried out after
-the reset. `SETPOINT` writes store 8 to 12, where the loop keeps the fill
-off empty and below the 15 entries that its count can reach. `stor_tready`
+(`2d8b756`). On it the one-lane block is signed off: run route-12 ended
+SIGNOFF PASS for mudgee_rob with every project check (runs/route_12.rst).
+The derivative is still being laid out, and neither design's release bars
+have run on it.** The register port no longer takes an acknowledge that a
+core reset cut off, so an interrupted access is carried out after the
+reset. `SETPOINT` writes store 8 to 12, where the loop keeps the fill off
+empty and below the 15 entries that its count can reach. `stor_tready`
 changes only at `clk_stor` edges while the storage side runs through a core
 reset, and the write side of each asynchronous FIFO, with the logic that
 feeds it, takes its reset at its clock's edges. The design review, Review
@@ -46,19 +48,21 @@ loop-1 (runs/loop_1.rst) chose the set point range and gives the lowest
 `RATIO` of usable playback for the reset and largest gains, which the
 specification, Rate loop gains, now states in place of the linear model's
 bound.
+
 Both designs are built side by side from an empty build folder in one clean
 checkout of `2d8b756` (`make views THREADS=6` and `make views-lanes2
-THREADS=7`, runs route-12 and lanes2-3, runs/route_12.rst and
-runs/lanes2_3.rst). Route-12's sign-off (`make signoff THREADS=6` at
-`9674374`) ended SIGNOFF FAIL on one item alone, `electrical`: the
-descriptor's `dout1[9]` carries 27.66 fF against its view's 27.56 fF at ss.
-Every other check (28 passed) and every project check passed on that
-database, with setup +0.412 ns at ss and hold +0.050 ns at ff. The row
-stands in signoff/pending with its figure. The ECO stage now puts a buffer
-beside each macro output loaded above 97% of its limit (`841ff46`), and the
-one-lane build was taken on from its ECO stage with it; the derivative
-reaches that stage after detailed route. Until both are signed off, the
-targets tables below hold release 1.2's figures.
+THREADS=7`, runs route-12 and lanes2-3). Route-12's first sign-off (at
+`9674374`) failed one item, `electrical`: the descriptor's `dout1[9]`
+carried 27.66 fF against its view's 27.56 fF at ss. The ECO stage now puts
+a buffer beside each macro output loaded above 97% of its limit
+(`841ff46`). The one-lane build was taken on from its ECO stage with it,
+and its sign-off at `4a0a622` passed (29 checks; frozen, rebuilt, levels,
+faults and record not applicable): setup +0.412 ns at ss, hold +0.050 ns at
+ff, clk_core insertion 3.394 ns and skew 0.545 ns at ss. Its `--record`
+gives the one-lane rows of runs/signoff.csv. The derivative (run lanes2-3)
+is in its ECO stage with the same change. Between `2d8b756` and
+`4a0a622` no stage input changed but the ECO stage's two scripts, and
+flow/ci_checks.tcl, which no stage reads.
 
 **Release 1.2 is the flow content of commit `77eea9d`, for both designs,
 on the RTL before the mend.**
@@ -199,7 +203,117 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). Open: the layout and sign-off of both designs on it. Route-12 (one lane) and lanes2-3 (two lanes) are built in one clean checkout of `2d8b756` from an empty build folder; route-12's sign-off failed `electrical` on one macro output (27.66 against 27.56 fF, listed in signoff/pending), and its ECO stage was run again with the output buffers of `841ff46`. Then `make signoff` and `make signoff-lanes2`, `--record`, and `--release` in that build |
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3, in its ECO stage in the same clean checkout), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
+| release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
+| lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
+| clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
+| clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.28 to +0.30 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane and 0.066 ns at two at ss. At one lane the leaf split raised the unscheduled skew at ss from 0.455 to 0.532 ns (at most 0.7): the latest ordinary registers now sit on the far half of a split leaf, `clk_core_south_1_2_2_leaf_2_split` (runs/route_11.rst) |
+| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-11 worst 0.481 ns at bank 1's `addr1[3]`, lanes2-2 worst 0.439 ns at bank 4's `addr1[1]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
+| antennas | closed: 0 nets in route-10, route-11 and lanes2-2. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
+| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid |
+| data-flow placement in the south region (one lane) | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt). But the output FIFO sits about 800 um west of the DAC pins on the east edge. Unit fences (run place-7) cost 6.6 ns before repair (place-8), and port buffers fixed at their pins (run place-10) moved the FIFO only 19 um. The derivative's FIFO lies at the east edge |
+| long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 33% and 4.7% of route-11's routed wire (1.317, 1.077 and 0.150 m of 3.215 m) and 41%, 34% and 4.7% of lanes2-2's (1.667, 1.370 and 0.192 m of 4.084 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
+| size | 49,728 cells at synthesis of the mended RTL (49,746 in release 1.2) against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery after release |
+| surviving mutants | two of 30 on the mended RTL (28 caught, control 20 of 20). One is in the descriptor status queue: its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too. The other holds `test_mode` at 0 in the core's edge-timed reset: it changes nothing while `test_mode` is low, as the interface requires in operation, and with `test_mode` high it gives the same reset two edges later, which no port rule tells apart; six runs with `test_mode` held high passed with and without it. It is open, without a test |
+| repeated code | closed in the flow: the leaf block of flow/cts.tcl and the slow-load filter of flow/macro_repeaters.tcl are one procedure each (`leaf_buffer`, `slow_loads`) since release 1.2. On route-11's databases at its thread counts, the changed tree stage and ECO stage wrote databases equal to route-11's byte for byte (run refactor-1, runs/refactor_1.rst); the derivative was not run with them. The stamps redo both stages in a build of a later commit. What `duplicates` still lists in the flow is alike in shape alone: the antenna loops of the detailed route and ECO stages, and two fault targets in flow/flow.mk |
+
+## Targets against results
+
+### mudgee_rob
+
+Figures from run route-12, on the mended RTL: its sign-off run at `4a0a622`
+in `build/signoff/full` of the clean checkout, recorded in runs/signoff.csv,
+and the project's own checks on the same `final.odb` with its extracted
+SPEF. Route-11's figures (release 1.2, the RTL before the mend) follow in
+the last column. Every figure on a path through the SRAMs rests on their
+typical-only timing view and is an estimate.
+
+| target | limit | route-12 | route-11 |
+|---|---|---|---|
+| output samples per core cycle (capacity run) | at least 0.99 (the bench asserts `LANES` - 0.01) | 1.000 | 1.000 |
+| core cycles per admitted block (capacity run) | at most 32.2 | 32.048 | 32.048 |
+| DAC port on the workload run | 61.44 MSps | 61.441 MSps out, 59.834 MSps admitted | the same |
+| line and branch coverage | at least 90% | 99.58% and 98.84% | 99.57% and 99.29% |
+| mutants caught | at least 85%, 70% of control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| cells at synthesis, buffers and ties aside | at most 76,000 | 47,597 (49,728 in all) | 47,633 (49,746 in all) |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.412, +4.203, +4.723 ns | +0.477, +3.733, +4.433 ns |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.262, +0.112, +0.050 ns | +0.241, +0.094, +0.041 ns |
+| setup and hold slack, shift, worst | 0 or more | +20.463, +0.050 ns | +19.571, +0.041 ns |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.394, 1.330 ns | 3.394, 1.341 ns |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.545, 0.202 ns | 0.532, 0.245 ns |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.842 and 0.111 ns | at most 1.852 and 0.078 ns |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.310, +0.129 ns | +0.300, +0.127 ns |
+| `sram_write` offset, ss and ff | 0 within 0.25 | -0.057, -0.017 ns | -0.098, -0.033 ns |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.128, +0.049 ns worst (bank 2) | +0.127, +0.048 ns |
+| clock pin slew at tt | at most 150 ps | 146.2 ps | 146.0 ps |
+| port skew | at most 0.5 ns (1.5 in shift) | 0.118 ns (0.309 ns in shift) | 0.129 ns (0.301 ns in shift) |
+| hold buffers | at most 8% of cell area | 0.17% (116 cells) | 0.17% (115 cells) |
+| slew at ss | at most 0.5 ns | 0 pins over, worst 0.443 ns | 0 pins over, worst 0.481 ns |
+| capacitance and fanout | within the limits | pass (after the ECO's output buffers) | pass |
+| routing markers, antennas, global route overflow | 0 | 0, 0, 0 | 0, 0, 0 |
+| DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes, density not checked) | pass |
+| equivalence, gate-level runs, crossings | pass | pass | pass |
+| static IR drop, VDD and VSS, fed at both ends of every met5 strap | at most 3% | 0.32% (5.85 mV) | 0.32% (5.79 mV) |
+| power on the workload run, tt, with 4 mW for each SRAM | reported | 133.1 mW | 132.7 mW |
+| cell area and wire | reported | 610,723 um2, 3.210 m | 608,425 um2, 3.215 m |
+| scan shift through all eight chains, final netlist | every bit | 27,848 bits, none wrong (chains of 1,139 or 1,138, 601 or 600, 71 and 124 flops) | 27,824 bits, none wrong |
+| no control output unknown after each reset (Icarus) | none | 50 checks pass | 50 checks pass |
+| floorplan and scan rules | every rule | pass | pass |
+| two-lane build (`make bench-lanes2`), descriptor queue proofs (`make formal-descriptor`) | pass | pass in CI's dry run at `9674374` | pass in CI |
+| release bars (`--release`) | pass | not run | pass at `4d0d64c` |
+
+### mudgee_rob_lanes2, two lanes
+
+**Run lanes2-2 is release 1.2's derivative build: `make signoff-lanes2
+THREADS=8` on the flow content of `77eea9d` ended SIGNOFF PASS for
+mudgee_rob_lanes2** (30 checks passed; frozen, rebuilt, levels and record
+not applicable), and every project check on its `final.odb` passed. An
+earlier sign-off of the same build on the flow content of `0b4d89f` had
+passed with the same figures: the ECO stage's leaf split, new at
+`77eea9d`, lists no leaf on this database. The checkout was begun with an
+empty build folder at `1136659` and moved forward with `git pull`, and
+runs/lanes2_2.rst gives the commit and thread count of each stage. Its
+`--record` gives the derivative's rows of runs/signoff.csv. Every
+derivative figure below is from lanes2-2 unless marked.
+
+- Lane choice: both lane counts pass every bench run, and the bench
+  instantiates the top with no parameter override. The two-lane capacity
+  run starts playback once eight blocks are valid, fails on any block
+  declared missing or dropped, and gives 2.0001 samples per cycle and
+  31.998 cycles per block over one interval. Its two faults, admission a
+  cycle late per block (33.0 cycles per block) and one block per 40 cycles
+  (blocks declared missing), each fail it, by hand and as the derivative's
+  `[[fault]]` entries.
+- Outline, frozen at 48% from the two-lane netlist (70,703 cells, run
+  synth-3) with its scan twins and taps, at 1.5:1: a core of 3,098.56 x
+  2,064.48 um (6,736 sites by 759 rows) in a die of 3,118.80 x 2,086.24
+  um, or 6,506,565 um2. The floorplan check reads 48.0%.
+- Placed timing at ss, before the tree with scan flops, clock gates, OCV
+  and uncertainty in: +0.002 ns, within 5% of the period (at least
+  -0.635 ns).
+- Placement: the output FIFO lies at the east edge by the DAC pins (x 2,508
+  to 3,049 um, the pins at 3,118.8 um), and the second Farrow lane beside
+  the first.
+- Layer plan: open. Every layer adjustment tried at global route moved the
+  demand to met3 and met4 and made the slew and setup estimates worse
+  (run layers-1), so the derivative keeps the one-lane settings and routes
+  41% of its wire on met1 and 5% on met4.
+- Clock trees: built by the rebuilt stage, clk_core insertion is 3.434 ns
+  at ss (at most 3.5; 4.575 in lanes2-1) and unscheduled skew 0.508 ns (at
+  most 0.7; 1.026), with the `sram_read` and `sram_write` offsets at +0.275
+  and -0.075 ns and the capture rule's worst margins at +0.124 and
+  +0.017 ns at ss and ff. The clock pin slew at tt is 142.97 ps.
+- ECO: one round, every figure clean (setup +0.129 ns at ss, hold
+  +0.042 ns at ff, no pin over the slew limit, no clock leaf over the pin
+  slew limit at tt).
+- Scan: five clk_core chains of 1,177 or 1,178 flops and one chain on each
+  other domain (1,200, 103 and 122 flops), by the longest-chain rule.
+
+### Open items
+
+| item | state |
+|---|---|
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3, in its ECO stage in the same clean checkout), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
 | release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
