@@ -33,8 +33,8 @@ targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 **The RTL after release 1.2 mends three faults at both lane counts
 (`2d8b756`). On it the one-lane block is signed off: run route-12 ended
 SIGNOFF PASS for mudgee_rob with every project check (runs/route_12.rst).
-The derivative is still being laid out, and neither design's release bars
-have run on it.** The register port no longer takes an acknowledge that a
+The derivative is routed, and its ECO stage stopped on two clock nets over
+the pin slew limit at tt; neither design's release bars have run on it.** The register port no longer takes an acknowledge that a
 core reset cut off, so an interrupted access is carried out after the
 reset. `SETPOINT` writes store 8 to 12, where the loop keeps the fill off
 empty and below the 15 entries that its count can reach. `stor_tready`
@@ -59,8 +59,10 @@ a buffer beside each macro output loaded above 97% of its limit
 and its sign-off at `4a0a622` passed (29 checks; frozen, rebuilt, levels,
 faults and record not applicable): setup +0.412 ns at ss, hold +0.050 ns at
 ff, clk_core insertion 3.394 ns and skew 0.545 ns at ss. Its `--record`
-gives the one-lane rows of runs/signoff.csv. The derivative (run lanes2-3)
-is in its ECO stage with the same change. Between `2d8b756` and
+gives the one-lane rows of runs/signoff.csv. The derivative (run lanes2-3,
+runs/lanes2_3.rst) routed with 0 markers, and its ECO stage stopped: two
+clock nets read 0.199 ns at tt against 0.150, one of them the descriptor's
+`clk1` net with its one pin, which the leaf split cannot split. Between `2d8b756` and
 `4a0a622` no stage input changed but the ECO stage's two scripts, and
 flow/ci_checks.tcl, which no stage reads.
 
@@ -203,7 +205,7 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3, in its ECO stage in the same clean checkout), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3: routed in the same clean checkout, its ECO stage stopped on two clock nets at 0.199 ns at tt against 0.150, one a single-pin net to the descriptor's `clk1` that the leaf split cannot take), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
 | release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
@@ -313,7 +315,7 @@ derivative figure below is from lanes2-2 unless marked.
 
 | item | state |
 |---|---|
-| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3, in its ECO stage in the same clean checkout), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
+| mend after release 1.2 | RTL, bench and documents done (`2d8b756` onward). The one-lane block is signed off on it (run route-12, SIGNOFF PASS with every project check, `--record` in runs/signoff.csv). Open: the derivative's layout and sign-off (run lanes2-3: routed in the same clean checkout, its ECO stage stopped on two clock nets at 0.199 ns at tt against 0.150, one a single-pin net to the descriptor's `clk1` that the leaf split cannot take), and `--release` for each design in that build. The skew schedule's achieved tables and the integration notes still give release 1.2's figures; route-12's tables are in runs/ |
 | release 1.2 | signed off on the RTL before the mend: both designs ended SIGNOFF PASS with `--record` and every project check on the flow content of `77eea9d`, and `--release` passed for each in its build at `4d0d64c`. Neither build was begun from an empty folder at that commit, and the two ran in two checkouts; the clean checkout begun to close that was lost with its build folder, and the one-checkout build from an empty folder is now that of the mended RTL |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt, one lane | closed: 146.0 ps in route-11 (at most 150). Its final database at `0b4d89f` read 156.54 ps on two south leaves of 24 registers (`clk_core_south_1_2_2_leaf_0` and `_2`), which the ECO stage now splits in two (`77eea9d`). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on. The derivative reads 142.97 ps |
