@@ -455,7 +455,8 @@ HOME passed in 1,248 s while two flow builds shared the machine. A later
 dry run in a clean clone of `e789689`, on a machine that two flow builds
 shared, passed in 1,210 s. On the mended RTL a dry run in a clean clone of
 `9674374` with an empty HOME passed in 969 s while two flow builds shared
-the machine.
+the machine, and one of `13fe3f3`, whose later commits change only records
+and the README, passed in 926 s.
 
 | target | what it judges | time (s) |
 |---|---|---|
