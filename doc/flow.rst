@@ -446,7 +446,11 @@ pins break the 0.150 ns limit there: a second buffer of the leaf's master,
 driven from the same net, takes the half of its registers that lies
 farther from it (``flow/clock_leaves.tcl``). In route-11 two ``clkbuf_16``
 leaves of the south region with 24 registers each reached 0.152 and
-0.157 ns at tt. Slew and capacitance are then repaired with no margin,
+0.157 ns at tt. A net with a single load, which cannot be split, has its
+driver moved to the next drive strength of the same family: in lanes2-3
+the descriptor's ``clk1`` pin, alone on a ``clkdlybuf4s50_1``, read
+0.161 ns at tt, and 0.105 ns in a probe with ``clkdlybuf4s50_2`` on the
+same wires, its arrival moving by -0.010 ns at tt and +0.042 ns at ss. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,

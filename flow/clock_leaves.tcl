@@ -6,7 +6,14 @@
 # and 0.157 ns at tt on the extracted wires (48 pins over 0.150). A leaf
 # whose register clock pins break the limit is split in two: a second
 # buffer of the same master, driven from the same net, takes the half of
-# its registers on the far side of the median along the longer spread.
+# its loads on the far side of the median along the longer spread.
+#
+# A net with one load cannot be split. Its driver takes the next drive
+# strength of its own master's family instead, which keeps the cell's
+# delay class. In lanes2-3 the descriptor's clk1 pin, the only load of a
+# clkdlybuf4s50_1 22 um away, read 0.161 ns at tt; with clkdlybuf4s50_2 a
+# probe on the same wires read 0.105 ns, and the pin's arrival moved by
+# -0.010 ns at tt and +0.042 ns at ss.
 
 # List the nets over the limit, in a session of its own at tt
 # The ECO stage starts this file with CLOCK_LEAVES set to the output list,
@@ -48,7 +55,30 @@ if {[info exists ::env(CLOCK_LEAVES)]} {
     exit
 }
 
-# Split each listed leaf in two
+# The next drive strength of a master's family, by the number after its last
+# underscore: clkdlybuf4s50_1 gives clkdlybuf4s50_2, clkbuf_8 gives clkbuf_16
+proc stronger_master {master} {
+    set name [$master getName]
+    if {![regexp {^(.*_)([0-9]+)$} $name -> family strength]} {
+        error "split_clock_leaves: $name has no drive strength in its name"
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set other [$candidate getName]
+            set size [string range $other [string length $family] end]
+            if {[string equal -length [string length $family] $family $other]
+                && [string is digit -strict $size] && $size > $strength
+                && ($best eq "" || $size < [lindex $best 0])} {
+                set best [list $size $candidate]
+            }
+        }
+    }
+    if {$best eq ""} { error "split_clock_leaves: $name has no stronger master in its family" }
+    return [lindex $best 1]
+}
+
+# Split each listed leaf in two, or strengthen the driver of a single load
 proc split_clock_leaves {list_file} {
     set block [ord::get_db_block]
     set names [lsearch -all -inline -not [split [read [open $list_file]] \n] {}]
@@ -67,8 +97,15 @@ proc split_clock_leaves {list_file} {
                 lappend loads [list $iterm $x $y]
             }
         }
-        if {$driver eq "" || [llength $loads] < 2} { error "split_clock_leaves: $name has no driver or too few loads" }
+        if {$driver eq "" || [llength $loads] == 0} { error "split_clock_leaves: $name has no driver or no load" }
         set buffer [$driver getInst]
+        if {[llength $loads] == 1} {
+            set master [stronger_master [$buffer getMaster]]
+            puts "split_clock_leaves: [$buffer getName] from [[$buffer getMaster] getName] to [$master getName] for the one load of $name"
+            $buffer swapMaster $master
+            incr count
+            continue
+        }
         set input ""
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} { set input [$iterm getNet] }
