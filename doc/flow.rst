@@ -450,7 +450,15 @@ leaves of the south region with 24 registers each reached 0.152 and
 driver moved to the next drive strength of the same family: in lanes2-3
 the descriptor's ``clk1`` pin, alone on a ``clkdlybuf4s50_1``, read
 0.161 ns at tt, and 0.105 ns in a probe with ``clkdlybuf4s50_2`` on the
-same wires, its arrival moving by -0.010 ns at tt and +0.042 ns at ss. Slew and capacitance are then repaired with no margin,
+same wires, its arrival moving by -0.010 ns at tt and +0.042 ns at ss.
+Ahead of both, a register that the tree builder left on one of its inner
+nets (``clknet_*``), beside the next level's buffers, is moved to the leaf
+net below whose driver lies nearest. In lanes2-3 the storage port register
+``ingress/beat_data[19]`` sat on the level-2 net of clk_stor, 170 um from
+its driver; it read 0.199 ns at tt there, and once that net was split it
+arrived 0.514 ns before the port registers' mean at ss, over the 0.5 ns
+port skew limit. The stage's own clk_core nets keep the clock gates that
+they carry on purpose. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,

@@ -55,6 +55,89 @@ if {[info exists ::env(CLOCK_LEAVES)]} {
     exit
 }
 
+# Hang registers that sit on the tree builder's inner nets on a leaf below
+# The tree builder can leave a register on one of its inner nets (named
+# clknet_*), beside the buffers of the next level, so that its clock comes
+# one buffer early. In lanes2-3 the storage port register
+# ingress/beat_data[19] sat on clknet_2_0__leaf_clk_stor with ten leaf
+# buffers and a dummy load, 170 um from its driver: its clock pin read
+# 0.199 ns at tt, and after that net was split it arrived at 1.172 ns at ss
+# against the port registers' mean of 1.686 ns, over the 0.5 ns port skew
+# limit. Each such register is moved to the leaf net below its net whose
+# driver lies nearest, so that it takes the leaf's arrival like the
+# registers around it. The stage's own clk_core nets (clk_core_*), which
+# carry the clock gates of the capture channels and the write ports on
+# purpose, are left alone.
+proc hang_stray_registers {} {
+    set block [ord::get_db_block]
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [sta::sta_to_db_pin $pin] 1
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} { continue }
+        set strays {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            if {[dict exists $clock_pins $iterm]} {
+                lappend strays $iterm
+            } elseif {[set child [driven_clock_net [$iterm getInst]]] ne ""} {
+                lappend children $child
+            }
+        }
+        if {$strays eq {} || $children eq {}} { continue }
+        # The leaf nets below, each with the location of its driver
+        set leaves {}
+        while {$children ne {}} {
+            set next {}
+            foreach child $children {
+                set below {}
+                foreach iterm [$child getITerms] {
+                    if {[$iterm isInputSignal] && ![dict exists $clock_pins $iterm]
+                        && [set grandchild [driven_clock_net [$iterm getInst]]] ne ""} {
+                        lappend below $grandchild
+                    }
+                }
+                if {$below eq {}} {
+                    lassign [[$child getFirstOutput] getAvgXY] ok x y
+                    lappend leaves [list $child $x $y]
+                } else {
+                    lappend next {*}$below
+                }
+            }
+            set children $next
+        }
+        foreach iterm $strays {
+            lassign [$iterm getAvgXY] ok px py
+            set best ""
+            foreach leaf $leaves {
+                lassign $leaf leaf_net x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf_net] }
+            }
+            lassign $best distance leaf_net
+            $iterm disconnect
+            $iterm connect $leaf_net
+            puts [format "hang_stray_registers: %s/%s from %s to %s, driven %.1f um away" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$leaf_net getName] [expr {$distance / 1000.0}]]
+            incr count
+        }
+    }
+    return $count
+}
+# The clock net that an instance drives, if it has loads, or ""
+proc driven_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 1} { return $net }
+        }
+    }
+    return ""
+}
+
 # The next drive strength of a master's family, by the number after its last
 # underscore: clkdlybuf4s50_1 gives clkdlybuf4s50_2, clkbuf_8 gives clkbuf_16
 proc stronger_master {master} {
@@ -81,6 +164,10 @@ proc stronger_master {master} {
 # Split each listed leaf in two, or strengthen the driver of a single load
 proc split_clock_leaves {list_file} {
     set block [ord::get_db_block]
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [sta::sta_to_db_pin $pin] 1
+    }
     set names [lsearch -all -inline -not [split [read [open $list_file]] \n] {}]
     set count 0
     foreach name $names {
@@ -98,6 +185,16 @@ proc split_clock_leaves {list_file} {
             }
         }
         if {$driver eq "" || [llength $loads] == 0} { error "split_clock_leaves: $name has no driver or no load" }
+        # A net whose registers were hung on a leaf below has no register
+        # clock pin left to mend.
+        set registers 0
+        foreach load $loads {
+            if {[dict exists $clock_pins [lindex $load 0]]} { incr registers }
+        }
+        if {$registers == 0} {
+            puts "split_clock_leaves: $name has no register clock pin left, left as it is"
+            continue
+        }
         set buffer [$driver getInst]
         if {[llength $loads] == 1} {
             set master [stronger_master [$buffer getMaster]]

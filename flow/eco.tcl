@@ -184,6 +184,7 @@ step_done "record"
 # The SPEF then still gives a split leaf its whole old wire, which the next
 # extraction corrects.
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+puts "eco: [hang_stray_registers] registers hung on a leaf"
 puts "eco: [split_clock_leaves $leaves_list] clock leaves split or strengthened"
 
 # Time the extracted wires, and estimate the nets that repair changes
