@@ -499,7 +499,11 @@ second round on it, which keeps those wires and routes only what it
 changes; should the router stop on a pin without an access point, the
 pin's net loses its wire and the router runs again, up to four times. If
 the second round fails or ends worse, the first round's database stands as
-the result. In run eco-12 the first round mended route-8's slow pin and
+the result. A first round that ends worse only in its counts of slow pins
+or loaded macro outputs, which the second round's repeaters and output
+buffers mend, starts the second round too: in lanes2-3 an antenna round
+routed the descriptor's ``dout1[31]`` anew to 35.8 fF against its 27.56 fF
+limit. In run eco-12 the first round mended route-8's slow pin and
 its antenna nets and left the port net at 0.52 ns; the second routed that
 net alone again and ended with every figure clean. Lifting the met1 and
 met2 guides over 100 um of every rerouted net (run eco-11, 237 nets) made

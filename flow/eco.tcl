@@ -503,7 +503,13 @@ puts [read [open $reports/figures_eco_round_$eco_round.txt]]
 # leaves alone, and without a result the chain stopped short of sign-off.
 # The copy takes the time of this run, since a copy that kept the routed
 # database's date looked out of date to make, which ran the stage again.
+# Pin counts that the next round mends by itself, with its output buffers
+# and path repeaters, start that round instead while one is left: in
+# lanes2-3 an antenna round routed the descriptor's dout1[31] anew with a
+# diode and lifted guides, to 35.8 fF against its 27.56 fF limit, and the
+# first round, clean in every other figure, was dropped for it.
 set worse {}
+set mended_next {}
 foreach {key value} $after {
     set old [dict get $before $key]
     if {$key in {slew_pins_ss cap_pins_ss}} {
@@ -512,10 +518,18 @@ foreach {key value} $after {
         set good [expr {$value >= 0 || $value >= $old}]
     }
     if {!$good} {
-        lappend worse "$key [format %.3f $value] (was [format %.3f $old])"
+        set text "$key [format %.3f $value] (was [format %.3f $old])"
+        if {$key in {slew_pins_ss cap_pins_ss} && $eco_round < $last_round} {
+            lappend mended_next $text
+        } else {
+            lappend worse $text
+        }
     }
 }
-if {[llength $worse] > 0} {
+if {[llength $worse] == 0 && [llength $mended_next] > 0} {
+    puts "eco: round $eco_round ended worse in [join $mended_next {, }], which the next round mends"
+} elseif {[llength $worse] > 0} {
+    set worse [concat $worse $mended_next]
     file rename -force $::env(FLOW_BUILD)/7_eco.odb $::env(FLOW_BUILD)/7_eco_failed.odb
     if {$eco_round > 1} {
         error "eco: [join $worse {, }], database moved to 7_eco_failed.odb"
@@ -532,7 +546,9 @@ if {[llength $worse] > 0} {
         the stage's result is the routed database [file tail $input]"
     exit 0
 }
-puts "eco: every figure clean or better than before"
+if {[llength $mended_next] == 0} {
+    puts "eco: every figure clean or better than before"
+}
 
 # Start the next round while a figure is unclean
 # The next round runs in a session of its own on this round's database,
