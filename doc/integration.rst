@@ -9,17 +9,20 @@ inside the block ties the two together. The ports and registers are specified in
 specification, and the timing and floorplan behind the figures here in the
 specification.
 
-Two designs are described here, both from release 1.2, which builds them
-from the flow content of commit ``77eea9d``. The one-lane block
-``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its release
-1.2 build is run route-11. The two-lane derivative ``mudgee_rob_lanes2``
-serves the 122.88 MSps grade, and its build is run lanes2-2. Both sign-off
-runs ended SIGNOFF PASS, and every project check passed on both final
-databases; the README gives the release bars' state. Release 1.1, commit
-``0a0cd37`` (run route-10), has the same outline and pins as the one-lane
-block of release 1.2 but other scan chains, and runs/route_10.rst gives its
-figures. Figures on this page come from route-11 and lanes2-2 unless a
-figure names another.
+Two designs are described here, both built from the mended RTL of commit
+``2d8b756`` on the flow content of commit ``2987882``, side by side in one
+checkout begun with an empty build folder. The one-lane block
+``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its build is
+run route-12: its sign-off ended SIGNOFF PASS, every project check passed,
+and its release bars passed. The two-lane derivative ``mudgee_rob_lanes2``
+serves the 122.88 MSps grade, and its build is run lanes2-3: its sign-off
+ended SIGNOFF PASS, but its clk_core insertion delay at ss is 3.552 ns
+against the 3.5 ns target (Clocks), so it is not released; the README gives
+the state of each. Release 1.2 (commit ``77eea9d``, runs route-11 and
+lanes2-2) has the same outlines, pins and clocks on the RTL before the
+mend, and release 1.1, commit ``0a0cd37`` (run route-10), has the one-lane
+outline and pins with other scan chains. Figures on this page come from
+route-12 and lanes2-3 unless a figure names another.
 
 Outline and pins
 ----------------
@@ -32,7 +35,7 @@ on met3 on the west and east edges and on met2 on the south edge. Each bus
 runs in bit order with bit 0 first, from south to north on the west and
 east edges and from west to east on the south edge. Positions are pin
 centres in um, from the lower left corner of the die, as read from
-``final.odb`` of runs route-11 and lanes2-2.
+``final.odb`` of runs route-12 and lanes2-3.
 
 .. list-table::
    :header-rows: 1
@@ -100,38 +103,40 @@ every path between them inside the block is a bounded crossing.
      - source
      - period (ns)
      - entry
-     - insertion delay and skew at ss, ff, ``mudgee_rob`` (run route-11)
-     - the same, ``mudgee_rob_lanes2`` (run lanes2-2)
+     - insertion delay and skew at ss, ff, ``mudgee_rob`` (run route-12)
+     - the same, ``mudgee_rob_lanes2`` (run lanes2-3)
    * - ``clk_core``
      - the instrument clock generator
      - 12.698
      - south, met2
-     - 3.394 and 0.532 ns, 1.341 and 0.245 ns
-     - 3.434 and 0.508 ns, 1.354 and 0.223 ns
+     - 3.394 and 0.545 ns, 1.330 and 0.202 ns
+     - 3.552 and 0.537 ns, 1.352 and 0.229 ns
    * - ``clk_stor``
      - the storage interface
      - 13.333
      - west, met3
-     - 1.852 and 0.078 ns, 0.726 and 0.036 ns
-     - 1.816 and 0.085 ns, 0.709 and 0.032 ns
+     - 1.842 and 0.111 ns, 0.721 and 0.043 ns
+     - 1.816 and 0.089 ns, 0.707 and 0.032 ns
    * - ``clk_dac``
      - the DAC interface
      - 16.276
      - east, met3
-     - 1.228 and 0.015 ns, 0.488 and 0.008 ns
-     - 1.278 and 0.068 ns, 0.505 and 0.029 ns
+     - 1.223 and 0.020 ns, 0.483 and 0.009 ns
+     - 1.049 and 0.019 ns, 0.404 and 0.010 ns
    * - ``clk_reg``
      - the register bus
      - 40.0
      - south, met2
-     - 1.312 and 0.030 ns, 0.513 and 0.012 ns
-     - 1.075 and 0.019 ns, 0.415 and 0.010 ns
+     - 1.097 and 0.025 ns, 0.420 and 0.014 ns
+     - 1.341 and 0.029 ns, 0.525 and 0.011 ns
 
 The targets are at most 3.5 ns of insertion delay on every clock, and at
-most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others, and
-both designs meet them at ss and ff. The clk_core insertion delay includes
+most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others. The
+one-lane block meets them at ss and ff. The derivative meets them but for
+its clk_core insertion delay at ss, 3.552 ns at the descriptor's read clock,
+0.052 ns over, which is open. The clk_core insertion delay includes
 the scheduled offsets of the macro clocks. The clock pin slew at tt was
-146.0 ps for one lane and 142.97 ps for two, against at most 150 ps.
+146.2 ps for one lane and 142.37 ps for two, against at most 150 ps.
 The clk_stor, clk_dac and clk_reg ports each drive a chain of clock
 inverters from beside the pin to the root of their tree.
 The Liberty views include the insertion delay of each clock.
@@ -338,23 +343,23 @@ no test patterns are provided.
    :header-rows: 1
 
    * - chain
-     - ``mudgee_rob`` (run route-11)
-     - ``mudgee_rob_lanes2`` (run lanes2-2)
+     - ``mudgee_rob`` (run route-12)
+     - ``mudgee_rob_lanes2`` (run lanes2-3)
    * - 0 to 3
-     - clk_core, 1,138 flops each
-     - clk_core, 1,178 flops in chain 0 and 1,177 in the others
+     - clk_core, 1,139 flops in chains 0 to 2 and 1,138 in chain 3
+     - clk_core, 1,178 flops each
    * - 4
-     - clk_stor, 600 flops
+     - clk_stor, 601 flops
      - clk_core, 1,177 flops
    * - 5
      - clk_stor, 600 flops
-     - clk_stor, 1,200 flops
+     - clk_stor, 1,201 flops
    * - 6
      - clk_dac, 71 flops
      - clk_dac, 103 flops
    * - 7
-     - clk_reg, 122 flops
-     - clk_reg, 122 flops
+     - clk_reg, 124 flops
+     - clk_reg, 124 flops
 
 ``reports/scan_chains.txt`` beside the database lists every chain's flops in
 shift order. The specification, Scan and clock gating, gives both
@@ -391,10 +396,10 @@ must be allowed to reach the strap ends through it.
    * - figure
      - result
    * - power on the workload run, tt, with 4 mW for each SRAM
-     - 132.7 mW for one ``mudgee_rob`` (run route-11), 159.0 mW for one
-       ``mudgee_rob_lanes2`` (run lanes2-2)
+     - 133.1 mW for one ``mudgee_rob`` (run route-12), 158.7 mW for one
+       ``mudgee_rob_lanes2`` (run lanes2-3)
    * - static IR drop, the worse rail, at that power
-     - 0.32% (5.79 mV) for ``mudgee_rob`` (run route-11), 0.39% (7.05 mV) for
+     - 0.32% (5.85 mV) for ``mudgee_rob`` (run route-12), 0.39% (7.11 mV) for
        ``mudgee_rob_lanes2``, at most 3%
 
 The 3% is the block's own share of the chip's drop budget. Your grid's drop
@@ -500,9 +505,9 @@ configuration, build folder and targets.
    * - view and cell name
      - ``mudgee_rob``
      - ``mudgee_rob_lanes2``
-   * - release 1.2 run
-     - route-11
-     - lanes2-2
+   * - run on the mended RTL
+     - route-12
+     - lanes2-3
 
 Both grades have the same ports, clocks and port budgets. The outline of the
 derivative is derived from its own netlist and is given in the
@@ -515,7 +520,9 @@ outside the block as ``dac_sample0``, and you must connect it.
 Open items
 ----------
 
-Both designs of release 1.2 are signed off (runs route-11 and lanes2-2,
-SIGNOFF PASS with an empty pending list, and every project check passed).
-The README lists what is open, with the run and commit of each figure. The
-layout figures on this page are from runs route-11 and lanes2-2.
+The one-lane block on the mended RTL is signed off with every project
+check and its release bars passed (run route-12). The derivative's build on
+it (run lanes2-3) is signed off, and misses the clk_core insertion delay
+target at ss by 0.052 ns. The README lists what is open, with the run and
+commit of each figure. The layout figures on this page are from runs
+route-12 and lanes2-3.

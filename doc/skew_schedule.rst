@@ -43,9 +43,8 @@ The skew check writes each group's achieved latency and offset, and the
 capture rule's margin at each macro, to ``reports/skew_table_CORNER.tsv``
 beside the database when ``make skew-check-final`` runs it on ``final.odb``
 with the extracted SPEF of that corner. The tables below are copies of those
-files from the two builds of release 1.2 on the flow content of
-``77eea9d``, run route-11 (``mudgee_rob``) and run lanes2-2
-(``mudgee_rob_lanes2``). The first line of each names the
+files from the two builds on the mended RTL, run route-12 (``mudgee_rob``)
+and run lanes2-3 (``mudgee_rob_lanes2``). The first line of each names the
 generator, the corner, the database and the SPEF that it read. A sink's
 nominal arrival lies midway between its early and late arrivals. A group's
 latency is the mean nominal arrival of its pins, and its achieved offset is
@@ -55,68 +54,70 @@ arrival as its latency and offset, and the capture rule's margin at that
 macro. The macro clock pins are timed with the SRAMs' typical-only view, so the
 offsets and margins are estimates.
 
-.. csv-table:: Achieved at ss, one lane (run route-11)
-   :file: ../runs/route_11_skew_table_ss.tsv
+.. csv-table:: Achieved at ss, one lane (run route-12)
+   :file: ../runs/route_12_skew_table_ss.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ff, one lane (run route-11)
-   :file: ../runs/route_11_skew_table_ff.tsv
+.. csv-table:: Achieved at ff, one lane (run route-12)
+   :file: ../runs/route_12_skew_table_ff.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ss, two lanes (run lanes2-2)
-   :file: ../runs/lanes2_2_skew_table_ss.tsv
+.. csv-table:: Achieved at ss, two lanes (run lanes2-3)
+   :file: ../runs/lanes2_3_skew_table_ss.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ff, two lanes (run lanes2-2)
-   :file: ../runs/lanes2_2_skew_table_ff.tsv
+.. csv-table:: Achieved at ff, two lanes (run lanes2-3)
+   :file: ../runs/lanes2_3_skew_table_ff.tsv
    :delim: tab
    :header-rows: 2
 
-The nominal latency of the ordinary clk_core registers was 2.893 ns at ss
-and 1.133 ns at ff in route-11, and 2.940 and 1.141 ns in lanes2-2. Both
-groups met their schedule at both corners in both designs.
+The nominal latency of the ordinary clk_core registers was 2.863 ns at ss
+and 1.117 ns at ff in route-12, and 2.884 and 1.117 ns in lanes2-3. Both
+groups met their schedule at both corners in both designs. The clk_core
+insertion delay met its limit in route-12 and missed it at ss in lanes2-3,
+where the descriptor's read clock is the latest sink.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - route-11, ss
-     - route-11, ff
-     - lanes2-2, ss
-     - lanes2-2, ff
+     - route-12, ss
+     - route-12, ff
+     - lanes2-3, ss
+     - lanes2-3, ff
      - limit
    * - ``sram_read`` offset
-     - +0.300 ns
-     - +0.127 ns
-     - +0.275 ns
-     - +0.122 ns
+     - +0.310 ns
+     - +0.129 ns
+     - +0.317 ns
+     - +0.139 ns
      - +0.2 ns within 0.25
    * - ``sram_write`` offset
-     - -0.098 ns
-     - -0.033 ns
-     - -0.075 ns
-     - -0.012 ns
+     - -0.057 ns
+     - -0.017 ns
+     - -0.077 ns
+     - -0.013 ns
      - 0 within 0.25
    * - clk_core insertion delay, offsets included
      - 3.394 ns
-     - 1.341 ns
-     - 3.434 ns
-     - 1.354 ns
+     - 1.330 ns
+     - 3.552 ns (over)
+     - 1.352 ns
      - at most 3.5 ns
    * - clk_core unscheduled skew
-     - 0.532 ns
-     - 0.245 ns
-     - 0.508 ns
-     - 0.223 ns
+     - 0.545 ns
+     - 0.202 ns
+     - 0.537 ns
+     - 0.229 ns
      - at most 0.7 ns
    * - worst capture margin
-     - +0.127 ns
-     - +0.048 ns
-     - +0.124 ns
-     - +0.017 ns
+     - +0.128 ns
+     - +0.049 ns
+     - +0.116 ns
+     - +0.045 ns
      - 0 or more
 
 The read clocks are the latest sinks of the tree in both designs, and they
@@ -140,19 +141,18 @@ latest clock arrival at its capture registers, their hold time and the
 macro at each corner, in the capture rows of the tables above.
 
 Every macro met the rule at both corners in both designs. The smallest
-margins were +0.127 ns at ss and +0.048 ns at ff (``banks/bank[2]`` and
-``banks/bank[3]``) in run route-11, and +0.124 ns at ss (``banks/bank[2]``)
-and +0.017 ns at ff (``descriptor``) in run lanes2-2. The rule binds at ff,
-because the derates part the early read clock from the late capture clock
-there by about 0.13 ns.
+margins were +0.128 ns at ss (``banks/bank[2]``) and +0.049 ns at ff in run
+route-12, and +0.116 ns at ss and +0.045 ns at ff (``banks/bank[1]``) in
+run lanes2-3. The rule binds at ff, because the derates part the early read
+clock from the late capture clock there by about 0.13 ns.
 
-The clock pin slew at tt was 146.0 ps in run route-11 and 142.97 ps in run
-lanes2-2, against at most 150 ps. Route-11's final database at ``0b4d89f``
-had read 156.54 ps, on two local leaves of the south region that the tree
-stage gave 24 registers each; the ECO stage now splits such a leaf, and
-the far half of one of them holds route-11's latest ordinary registers,
-which is why its unscheduled skew at ss rose from 0.455 to 0.532 ns
-(runs/route_11.rst). Route-10 read 144.09 ps.
+The clock pin slew at tt was 146.2 ps in run route-12 and 142.37 ps in run
+lanes2-3, against at most 150 ps. The ECO stage splits a local leaf whose
+register clock pins break the limit at tt, as it did for two south leaves
+of 24 registers in route-11, strengthens the driver of a net with one such
+pin, as it did for the descriptor's ``clk1`` in lanes2-3, and first hangs a
+register that the tree builder left on one of its inner nets on a leaf
+below (doc/flow.rst, ECO).
 In route-5 it was 151 ps, on the two registers of one cloned Farrow clock
 gate that drove them without a leaf buffer, about 240 um apart. Such
 clusters now take one.

@@ -596,19 +596,19 @@ call for another.
      - chains
      - chain length
    * - clk_core
-     - 4,552
+     - 4,555
      - 4 (``scan_in[3:0]``)
-     - 1,138
-     - 5,886
+     - 1,138 or 1,139
+     - 5,889
      - 5 (``scan_in[4:0]``)
      - 1,177 or 1,178
    * - clk_stor
-     - 1,200
+     - 1,201
      - 2 (``scan_in[5:4]``)
-     - 600
-     - 1,200
+     - 600 or 601
+     - 1,201
      - 1 (``scan_in[5]``)
-     - 1,200
+     - 1,201
    * - clk_dac
      - 71
      - 1 (``scan_in[6]``)
@@ -617,18 +617,19 @@ call for another.
      - 1 (``scan_in[6]``)
      - 103
    * - clk_reg
-     - 122
+     - 124
      - 1 (``scan_in[7]``)
-     - 122
-     - 122
+     - 124
+     - 124
      - 1 (``scan_in[7]``)
-     - 122
+     - 124
 
+The flop counts are those of the mended RTL (runs route-12 and lanes2-3).
 With one lane, clk_core takes the first three further chains, which brings
-its chains down to 1,138 flops, and the fourth goes to clk_stor, whose single
-chain of 1,200 flops is then the longest. With two lanes the second Farrow
-lane adds enough clk_core flops (5,886 in run synth-3) that clk_core takes
-all four further chains.
+its chains down to 1,139 flops, and the fourth goes to clk_stor, whose single
+chain of 1,201 flops is then the longest. With two lanes the second Farrow
+lane adds enough clk_core flops (5,889) that clk_core takes all four
+further chains.
 
 The build of run route-10 (release 1.1) does not follow the one-lane column.
 Its SDCs still gave clk_core five chains and clk_stor one, the allotment of

@@ -13,7 +13,10 @@ and the build was taken on from its ECO stage with it. **On that final
 database the sign-off ended SIGNOFF PASS for mudgee_rob** (29 passed;
 frozen, rebuilt, levels, faults and record not applicable), and every
 project check passed. Its ``--record`` gives the one-lane rows of
-runs/signoff.csv. The release bars (``--release``) have not been run.
+runs/signoff.csv. The ECO stage changed three more times for the
+derivative (run lanes2-3); each time the stage ran again here and wrote
+the same ``7_eco.odb`` and ``final.odb`` byte for byte. At ``2987882`` the release bars passed in this build (``--release``, SIGNOFF
+PASS, 30 passed, record 21 of 21).
 
 How it ran
 ----------
@@ -182,12 +185,46 @@ are the tables that the skew check wrote on this database.
 
 .. image:: route_12_congestion.png
 
+Taken on for the derivative's ECO changes
+-----------------------------------------
+
+The ECO stage changed at ``af7dead`` (a stronger driver for a clock net
+with one load over the pin slew limit at tt), at ``f338dca`` (a register on
+an inner net of the tree builder is hung on a leaf below) and at
+``2987882`` (a first round that ends worse only in slow pins or loaded
+macro outputs starts the second round). At each commit ``make views
+THREADS=6`` ran the ECO stage, finish and the views again. The clock leaf
+step listed no net, the new step moved no register, and both rounds ended
+clean or better as before, so none of the new branches acted: ``7_eco.odb``
+and ``final.odb`` had the same MD5 sums as at ``841ff46``
+(``093e511e...`` and ``426c5e33...``). The GDS differs only by the time
+that the writer stamps into it.
+
+At ``af7dead`` ``make signoff THREADS=6`` ran the sign-off with ``--record``
+and the project's checks again, from 18:00 to 18:36, beside the
+derivative's sign-off. It ended SIGNOFF PASS for mudgee_rob (29 passed;
+frozen, rebuilt, levels, faults and record not applicable), its
+``--record`` left runs/signoff.csv unchanged, and every project check
+passed with the figures above.
+
+Release bars
+------------
+
+At ``2987882``, whose runs/signoff.csv holds the rows that the sign-off
+recorded, ``signoff run signoff/mudgee_rob.toml --release -j 6 --out
+build/signoff/release`` ran in this build from 20:24 to 21:08, beside the
+derivative's sign-off (DRC 44 minutes).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2658 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mudgee_rob: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked
 -----------
 
-- ``--release`` was not run in this build.
-- The run started at ``2d8b756``, and its sign-off ran at ``4a0a622``.
-  Between them no stage input changed but ``flow/eco.tcl`` and
-  ``flow/macro_repeaters.tcl``, which redid the ECO stage and what follows,
-  and flow/ci_checks.tcl, which no stage reads.
+- The run started at ``2d8b756``. Between it and ``2987882`` no stage
+  input changed but the ECO stage's scripts, which redid the ECO stage and
+  what follows, and flow/ci_checks.tcl, which no stage reads.
 - No second build of one commit was run.
