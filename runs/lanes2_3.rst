@@ -9,7 +9,8 @@ mudgee_rob_lanes2** (30 passed; frozen, rebuilt, levels and record not
 applicable), and its ``--record`` gives the derivative's rows of
 runs/signoff.csv. **One project check failed**: the skew check reads a
 clk_core insertion delay of 3.552 ns at ss against the specification's
-3.5 ns, at the descriptor's ``clk1``. Every other project check passed.
+3.5 ns, at the descriptor's ``clk1``. Every other project check passed,
+and the release bars passed at ``506a97f`` (31 passed).
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,8 @@ clk_core insertion delay of 3.552 ns at ss against the specification's
      - 19:11 to 20:09, beside route-12's ECO
    * - sign-off and the project's checks at ``2987882``
      - 20:24 to 21:25 (DRC 52 minutes)
+   * - release bars at ``506a97f``
+     - 21:19 to 22:12
 
 - Synthesis: 70,680 cells, 5,889 clk_core flops in five chains of 1,177 or
   1,178, and one chain each of 1,201, 103 and 124 flops on the other
@@ -198,8 +201,18 @@ Release bars
 
 At ``506a97f``, whose runs/signoff.csv holds the recorded rows,
 ``signoff run signoff/mudgee_rob_lanes2.toml --release -j 8 --out
-build/lanes2/signoff/release`` started in this build at 21:19. It had not
-ended when this record was written.
+build/lanes2/signoff/release`` ran in this build from 21:19 to 22:12
+(DRC 50 minutes), beside a CI dry run.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3006 s
+   PASS  faults       2 of 2 items passed, 178 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mudgee_rob_lanes2: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release bars do not run the project's checks, so the derivative stays
+unreleased while its skew check fails.
 
 Open
 ----

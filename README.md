@@ -37,7 +37,7 @@ check, and `--release` passed at `2987882`. The derivative, run lanes2-3 in
 the same checkout, ended SIGNOFF PASS for `mudgee_rob_lanes2` with
 `--record`, but one project check fails it: the skew check reads a clk_core
 insertion delay of 3.552 ns at ss against the specification's 3.5 ns, at
-the descriptor's `clk1` (runs/lanes2_3.rst). Its release bars have not ended in that build.**
+the descriptor's `clk1` (runs/lanes2_3.rst). Its release bars passed in that build at `506a97f` (31 passed), but with a project check failing it is not released.**
 
 The RTL mends three faults of release 1.2 at both lane counts (`2d8b756`).
 The register port no longer takes an acknowledge that a core reset cut
@@ -145,7 +145,7 @@ The figures below are run lanes2-3's unless marked.
 | item | state |
 |---|---|
 | mend after release 1.2 | RTL, bench and documents done (`2d8b756`). The one-lane block is signed off on it with every project check, and its release bars pass (run route-12). The derivative ended SIGNOFF PASS with `--record` (run lanes2-3), but the project's skew check fails on the clk_core insertion delay, 3.552 ns at ss against 3.5, at the descriptor's `clk1`: the tree stage had rated that pin over its insertion guard at placement, and the ECO's stronger `clkdlybuf4s50_2`, which mended its clock pin slew at tt, made it later. A probe on the final database read 3.517 ns with the tree stage's own cells, and 3.420 ns with a `clkdlybuf4s18_1` as the first of the pin's two delay cells, which would leave about +0.05 ns of its capture margin at ff (+0.086 ns now). Open: that change as an ECO step, then `make signoff-lanes2` and `--release` again |
-| release from one checkout begun empty | closed for one lane: route-12 began from an empty build folder in a clean checkout of `2d8b756`, moved forward with `git pull`, and ended SIGNOFF PASS with `--record` and every project check, and `--release` passed at `2987882` in that build. Open for two lanes: lanes2-3, side by side in the same checkout, misses the insertion target above. Its `--release` run at `506a97f` (-j 8) had not ended at this commit |
+| release from one checkout begun empty | closed for one lane: route-12 began from an empty build folder in a clean checkout of `2d8b756`, moved forward with `git pull`, and ended SIGNOFF PASS with `--record` and every project check, and `--release` passed at `2987882` in that build. Open for two lanes: lanes2-3, side by side in the same checkout, misses the insertion target above. Its `--release` run passed at `506a97f` (-j 8, SIGNOFF PASS, 31 passed, record 21 of 21), which stands only once the insertion target is met |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
 | clock pin slew at tt | met: 146.2 ps in route-12 and 142.37 ps in lanes2-3 (at most 150). Route-12's worst pin in the project's check, 0.148 ns, is the descriptor's `clk1`. The ECO stage splits a leaf whose register clock pins break the limit, strengthens the driver of a net with one such load, and first hangs a register that the tree builder left on an inner net on a leaf below (doc/flow.rst, ECO). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on |
 | clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.27 to +0.37 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane at ss, and is 0.052 ns over at two (row above). Unscheduled skew at ss is 0.545 ns at one lane and 0.537 ns at two (at most 0.7) |
@@ -244,7 +244,7 @@ estimates, as for one lane.
 | scan shift through all eight chains, final netlist | every bit | 29,336 bits, none wrong | 29,312 bits, none wrong |
 | no control output unknown after each reset (Icarus, two lanes) | none | 50 checks pass | 50 checks pass |
 | floorplan and scan rules | every rule | pass | pass |
-| release bars (`--release`) | pass | running at `506a97f`, no verdict yet | pass at `4d0d64c` |
+| release bars (`--release`) | pass | pass at `506a97f` (31 passed, record 21 of 21) | pass at `4d0d64c` |
 
 ## Using the repository
 
