@@ -249,3 +249,153 @@ proc split_clock_leaves {list_file} {
     }
     return $count
 }
+
+# Bring a macro clock pin's late arrival at ss under the insertion guard
+# The tree stage rates each macro clock pin's delay cells against the
+# insertion delay limit of the specification (3.5 ns) with a guard of 50 ps
+# for routing, and against the capture rule at both corners, but a read
+# clock can still end over the limit. In lanes2-3 the descriptor's clk1 sat
+# behind clkdlybuf4s25_1 and clkdlybuf4s50_1, which the tree stage had
+# already rated over its guard, and the stronger second cell that the leaf
+# step gave it for its pin slew at tt took the pin to 3.552 ns at ss. A
+# probe on that database, with the masters swapped in the timer, read
+# 3.420 ns with clkdlybuf4s18_1 as the first cell, and the pin's capture
+# margin at ff fell from +0.086 to about +0.05 ns, since a delay cell's
+# class changes its delay at ss about four times as much as at ff.
+#
+# For each macro clock pin late at ss over the guard, each delay cell ahead
+# of the pin's own driver on its single-load chain (buffers and delay
+# cells, no inverter) is tried with every master of the clock delay and
+# buffer families, one cell at a time. The
+# pin's driver keeps its master, so the pin's slew at tt stays as it is. A
+# trial counts if the pin's late arrival at ss is within the insertion guard
+# and the pin's capture margin at both corners (as the skew check defines
+# it) stays at or above the capture guard. Of those, the one whose worse
+# distance to the two guards is largest is kept. A pin with no such trial
+# keeps its cells and is reported; the skew check then fails it.
+source $::env(PROJECT_ROOT)/scripts/tree_procs.tcl
+set insertion_guard 3.45
+set capture_guard 0.05
+set hold_uncertainty 0.05
+set trial_masters {
+    clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2
+    clkdlybuf4s50_1 clkdlybuf4s50_2 clkbuf_1 clkbuf_2 clkbuf_4
+}
+
+# The clock arrival of a rising edge at a pin at one scene, in ns
+proc scene_arrival {pin scene side} {
+    get_property $pin arrival_${side}_rise
+    set found ""
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> name] && $name eq $scene} {
+                set time [expr {[$path arrival] * 1e9}]
+                set found [expr {$found eq "" ? $time : ($side eq "max" ? max($found, $time) : min($found, $time))}]
+            }
+        }
+        $paths finish
+    }
+    if {$found eq ""} { error "quicken_read_clocks: [get_full_name $pin] has no clock arrival at $scene" }
+    return $found
+}
+
+# The capture margin of a macro's read port at one scene, as the skew check
+# defines it, or "" for a port whose data no register takes
+proc capture_margin {macro port scene} {
+    global hold_uncertainty
+    set data_pins [read_registers $macro $port]
+    if {![llength $data_pins]} { return "" }
+    set early [scene_arrival [get_pins [string map {\\ ""} [$macro getName]]/clk$port] $scene min]
+    set worst ""
+    foreach data_pin $data_pins {
+        set register [get_cells -of_objects $data_pin]
+        set register_clock [get_pins -of_objects $register -filter "is_register_clock == 1"]
+        set ends [find_timing_paths -path_delay min -to $data_pin -scenes $scene -group_path_count 1]
+        if {![llength $ends]} { error "quicken_read_clocks: no hold check at [get_full_name $data_pin]" }
+        set hold [expr {max(0.0, [[lindex $ends 0] margin] * 1e9)}]
+        set margin [expr {$early - [scene_arrival $register_clock $scene max] - $hold - $hold_uncertainty}]
+        if {$worst eq "" || $margin < $worst} { set worst $margin }
+    }
+    return $worst
+}
+
+# The figures of one macro clock pin: late arrival at ss, and the smaller
+# capture margin of the two corners ("" for a write port)
+proc read_clock_figures {macro port slow fast} {
+    set pin [get_pins [string map {\\ ""} [$macro getName]]/clk$port]
+    set late [scene_arrival $pin $slow max]
+    set margins [lsearch -all -inline -not [list [capture_margin $macro $port $slow] [capture_margin $macro $port $fast]] {}]
+    return [list $late [expr {[llength $margins] ? [tcl::mathfunc::min {*}$margins] : ""}]]
+}
+
+# A capture margin as text
+proc margin_text {margin} {
+    if {$margin eq ""} { return "none (a write port)" }
+    return [format "%+.3f ns" $margin]
+}
+
+# The loads of a net other than antenna diodes
+proc signal_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+proc quicken_read_clocks {slow fast} {
+    global insertion_guard capture_guard trial_masters
+    set db [ord::get_db]
+    set count 0
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach port {0 1} {
+            set clock_iterm [$macro findITerm clk$port]
+            if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+            lassign [read_clock_figures $macro $port $slow $fast] late margin
+            if {$late <= $insertion_guard} continue
+            set name [pin_name $clock_iterm]
+            # The delay cells ahead of the pin's driver on its single-load chain
+            set chain {}
+            set net [$clock_iterm getNet]
+            set driver [[$net getFirstOutput] getInst]
+            while {1} {
+                set input [$driver findITerm A]
+                if {$input eq "NULL" || [set net [$input getNet]] eq "NULL" || [signal_loads $net] != 1} break
+                set driver [[$net getFirstOutput] getInst]
+                if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s[0-9]+)_[0-9]+$} [[$driver getMaster] getName]]} break
+                lappend chain $driver
+            }
+            puts [format "quicken_read_clocks: %s late at %.3f ns at ss, capture margin %s, %d cells ahead of its driver" \
+                $name $late [margin_text $margin] [llength $chain]]
+            set best ""
+            foreach inst $chain {
+                set original [$inst getMaster]
+                foreach short $trial_masters {
+                    set master [$db findMaster sky130_fd_sc_hd__$short]
+                    if {$master eq "NULL"} { error "quicken_read_clocks: no master sky130_fd_sc_hd__$short" }
+                    if {$master eq $original} continue
+                    $inst swapMaster $master
+                    lassign [read_clock_figures $macro $port $slow $fast] trial_late trial_margin
+                    set room [expr {$insertion_guard - $trial_late}]
+                    if {$trial_margin ne ""} { set room [expr {min($room, $trial_margin - $capture_guard)}] }
+                    puts [format "quicken_read_clocks:   %s as %s: %.3f ns at ss, capture margin %s" [$inst getName] $short \
+                        $trial_late [margin_text $trial_margin]]
+                    if {$room >= 0 && ($best eq "" || $room > [lindex $best 0])} { set best [list $room $inst $master] }
+                }
+                $inst swapMaster $original
+            }
+            if {$best eq ""} {
+                puts "quicken_read_clocks: WARNING: no trial brings $name within both guards, its cells stay"
+                continue
+            }
+            lassign $best room inst master
+            puts "quicken_read_clocks: [$inst getName] from [[$inst getMaster] getName] to [$master getName] for $name"
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    return $count
+}

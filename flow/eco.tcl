@@ -186,6 +186,7 @@ step_done "record"
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 puts "eco: [hang_stray_registers] registers hung on a leaf"
 puts "eco: [split_clock_leaves $leaves_list] clock leaves split or strengthened"
+puts "eco: [quicken_read_clocks $slow $fast] macro clock cells quickened for the insertion delay limit"
 
 # Time the extracted wires, and estimate the nets that repair changes
 # The SPEF stays on every net that repair leaves alone. Reading it marks the

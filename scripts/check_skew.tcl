@@ -14,6 +14,7 @@ proc stop {message} {
     puts "check_skew: FAIL $message"
     exit 1
 }
+source [file join [file dirname [file normalize [info script]]] tree_procs.tcl]
 
 # Settings
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}} {
@@ -237,31 +238,6 @@ dict for {group found} $groups {
 }
 close $report
 puts "check_skew: group table written to $report_path"
-
-# Registers that take a macro's read data, with the pins they take it on
-# The data pins of each port are followed through buffers.
-proc read_registers {macro port} {
-    set found {}
-    set nets {}
-    foreach iterm [$macro getITerms] {
-        if {[string match dout${port}* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend found [get_pins [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]]
-            } elseif {[string match sky130_fd_sc_hd__*buf* [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                }
-            }
-        }
-    }
-    return $found
-}
 
 # Capture rule
 # The latest capture clock, plus the register's hold time (counted as zero

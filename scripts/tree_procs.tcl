@@ -1,4 +1,4 @@
-# Mudgee-ROB clock tree procedures for the report scripts
+# Mudgee-ROB clock tree procedures for the report scripts, the skew check and the ECO
 
 # Name a pin as the timer does
 proc pin_name {iterm} {
@@ -33,6 +33,31 @@ proc registers_below {net} {
             lappend found {*}[registers_below [output_net $inst]]
         } elseif {[[$inst getMaster] isSequential]} {
             lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Registers that take a macro's read data, with the pins they take it on
+# The data pins of each port are followed through buffers.
+proc read_registers {macro port} {
+    set found {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match dout${port}* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend found [get_pins [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]]
+            } elseif {[string match sky130_fd_sc_hd__*buf* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
         }
     }
     return $found
