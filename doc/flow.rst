@@ -458,7 +458,24 @@ net below whose driver lies nearest. In lanes2-3 the storage port register
 its driver; it read 0.199 ns at tt there, and once that net was split it
 arrived 0.514 ns before the port registers' mean at ss, over the 0.5 ns
 port skew limit. The stage's own clk_core nets keep the clock gates that
-they carry on purpose. Slew and capacitance are then repaired with no margin,
+they carry on purpose. After the leaves, a macro clock pin whose late
+arrival at ss lies over the tree stage's insertion guard of 3.45 ns has the
+delay cell ahead of its driver tried in each master of the clock delay and
+buffer families, and keeps the one that leaves the most room to that guard
+and to a capture guard of 0.02 ns at ss and ff, as the skew check computes
+the capture margin. The round times its input's wires, so the guards allow
+for the reroute of the changed nets: for the descriptor's ``clk1`` of
+lanes2-3 the first round read 3.514 ns and +0.075 ns, and the final
+database 3.552 ns and +0.086 ns. The pin's own driver keeps its master, so its
+slew at tt is unchanged. A delay cell's class moves its delay at ss about
+four times as much as at ff, which is why such a swap can pull the ss
+arrival in without eating the ff capture margin. In lanes2-3 the
+descriptor's ``clk1`` sat behind a ``clkdlybuf4s25_1`` and the
+strengthened ``clkdlybuf4s50_2``, and the latter took it to 3.552 ns at ss
+against the specification's 3.5 ns. On that run's routed database the
+step's trials read 3.383 ns at ss and +0.040 ns at ff with
+``clkdlybuf4s18_1`` as the first cell, and 3.477 ns and +0.065 ns with
+``clkdlybuf4s25_2``. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,

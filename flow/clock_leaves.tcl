@@ -273,9 +273,16 @@ proc split_clock_leaves {list_file} {
 # it) stays at or above the capture guard. Of those, the one whose worse
 # distance to the two guards is largest is kept. A pin with no such trial
 # keeps its cells and is reported; the skew check then fails it.
+#
+# The guards allow for what the round's own figures miss, since they time
+# the round's input wires and the final database has the changed nets
+# rerouted. For the descriptor's clk1 of lanes2-3, the first round read
+# 3.514 ns and +0.075 ns, and the final database 3.552 ns and +0.086 ns. The
+# insertion guard stays at the tree stage's 50 ps, and the capture guard is
+# 20 ps, against the tree stage's 50 ps, which allows for a whole route.
 source $::env(PROJECT_ROOT)/scripts/tree_procs.tcl
 set insertion_guard 3.45
-set capture_guard 0.05
+set capture_guard 0.02
 set hold_uncertainty 0.05
 set trial_masters {
     clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2
