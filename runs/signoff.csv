@@ -24,16 +24,16 @@ mudgee_rob_lanes2,bench_workload_admitted_msps,119.84
 mudgee_rob_lanes2,bench_workload_output_msps,122.881
 mudgee_rob_lanes2,bench_workload_steady_from_ns,115368
 mudgee_rob_lanes2,bench_workload_steady_to_ns,365302
-mudgee_rob_lanes2,cell_area_um2,830497
+mudgee_rob_lanes2,cell_area_um2,830449
 mudgee_rob_lanes2,core_area_um2,6.39692e+06
 mudgee_rob_lanes2,die_area_um2,6.50657e+06
 mudgee_rob_lanes2,excepted_endpoints,47650
 mudgee_rob_lanes2,exceptions,39
-mudgee_rob_lanes2,hold_slack_ns,0.036879
+mudgee_rob_lanes2,hold_slack_ns,0.034249
 mudgee_rob_lanes2,max_delays_ns,361.407
 mudgee_rob_lanes2,period_ns,12.698
-mudgee_rob_lanes2,power_mw,158.709
-mudgee_rob_lanes2,setup_slack_ns,0.412367
+mudgee_rob_lanes2,power_mw,158.71
+mudgee_rob_lanes2,setup_slack_ns,0.412725
 mudgee_rob_lanes2,synth_cells,70680
 mudgee_rob_lanes2,timed_endpoints,48354
-mudgee_rob_lanes2,wire_length_um,4.0787e+06
+mudgee_rob_lanes2,wire_length_um,4.07917e+06
