@@ -233,7 +233,7 @@ route: $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/reports/congestion.png
 # nets again; finish reads its database.
 $(STAMPS)/eco: $(FLOW_BUILD)/6_2_route.odb FORCE
 	$(call update_stamp,$(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/macro_repeaters.tcl $(PROJECT_ROOT)/flow/clock_leaves.tcl \
-		$(PROJECT_ROOT)/flow/lift_guides.tcl $(PROJECT_ROOT)/flow/load.tcl $(STAMPS)/route)
+		$(PROJECT_ROOT)/flow/lift_guides.tcl $(PROJECT_ROOT)/flow/load.tcl $(PROJECT_ROOT)/scripts/tree_procs.tcl $(STAMPS)/route)
 
 $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_eco.log $(PROJECT_ROOT)/flow/eco.tcl
