@@ -10,19 +10,18 @@ specification, and the timing and floorplan behind the figures here in the
 specification.
 
 Two designs are described here, both built from the mended RTL of commit
-``2d8b756`` on the flow content of commit ``2987882``, side by side in one
+``2d8b756`` on the flow content of commit ``65ac901``, side by side in one
 checkout begun with an empty build folder. The one-lane block
 ``mudgee_rob`` serves the instrument's 61.44 MSps grade, and its build is
 run route-12: its sign-off ended SIGNOFF PASS, every project check passed,
 and its release bars passed. The two-lane derivative ``mudgee_rob_lanes2``
-serves the 122.88 MSps grade, and its build is run lanes2-3: its sign-off
-ended SIGNOFF PASS, but its clk_core insertion delay at ss is 3.552 ns
-against the 3.5 ns target (Clocks), so it is not released; the README gives
-the state of each. Release 1.2 (commit ``77eea9d``, runs route-11 and
+serves the 122.88 MSps grade, and its build is run lanes2-4: its sign-off
+ended SIGNOFF PASS, every project check passed, and its release bars
+passed. The README gives the state of each. Release 1.2 (commit ``77eea9d``, runs route-11 and
 lanes2-2) has the same outlines, pins and clocks on the RTL before the
 mend, and release 1.1, commit ``0a0cd37`` (run route-10), has the one-lane
 outline and pins with other scan chains. Figures on this page come from
-route-12 and lanes2-3 unless a figure names another.
+route-12 and lanes2-4 unless a figure names another.
 
 Outline and pins
 ----------------
@@ -35,7 +34,7 @@ on met3 on the west and east edges and on met2 on the south edge. Each bus
 runs in bit order with bit 0 first, from south to north on the west and
 east edges and from west to east on the south edge. Positions are pin
 centres in um, from the lower left corner of the die, as read from
-``final.odb`` of runs route-12 and lanes2-3.
+``final.odb`` of runs route-12 and lanes2-4.
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +103,19 @@ every path between them inside the block is a bounded crossing.
      - period (ns)
      - entry
      - insertion delay and skew at ss, ff, ``mudgee_rob`` (run route-12)
-     - the same, ``mudgee_rob_lanes2`` (run lanes2-3)
+     - the same, ``mudgee_rob_lanes2`` (run lanes2-4)
    * - ``clk_core``
      - the instrument clock generator
      - 12.698
      - south, met2
      - 3.394 and 0.545 ns, 1.330 and 0.202 ns
-     - 3.552 and 0.537 ns, 1.352 and 0.229 ns
+     - 3.451 and 0.493 ns, 1.342 and 0.227 ns
    * - ``clk_stor``
      - the storage interface
      - 13.333
      - west, met3
      - 1.842 and 0.111 ns, 0.721 and 0.043 ns
-     - 1.816 and 0.089 ns, 0.707 and 0.032 ns
+     - 1.815 and 0.089 ns, 0.707 and 0.032 ns
    * - ``clk_dac``
      - the DAC interface
      - 16.276
@@ -132,9 +131,7 @@ every path between them inside the block is a bounded crossing.
 
 The targets are at most 3.5 ns of insertion delay on every clock, and at
 most 0.7 ns of unscheduled skew on clk_core and 0.6 ns on the others. The
-one-lane block meets them at ss and ff. The derivative meets them but for
-its clk_core insertion delay at ss, 3.552 ns at the descriptor's read clock,
-0.052 ns over, which is open. The clk_core insertion delay includes
+two designs meet them at ss and ff. The clk_core insertion delay includes
 the scheduled offsets of the macro clocks. The clock pin slew at tt was
 146.2 ps for one lane and 142.37 ps for two, against at most 150 ps.
 The clk_stor, clk_dac and clk_reg ports each drive a chain of clock
@@ -344,7 +341,7 @@ no test patterns are provided.
 
    * - chain
      - ``mudgee_rob`` (run route-12)
-     - ``mudgee_rob_lanes2`` (run lanes2-3)
+     - ``mudgee_rob_lanes2`` (run lanes2-4)
    * - 0 to 3
      - clk_core, 1,139 flops in chains 0 to 2 and 1,138 in chain 3
      - clk_core, 1,178 flops each
@@ -397,7 +394,7 @@ must be allowed to reach the strap ends through it.
      - result
    * - power on the workload run, tt, with 4 mW for each SRAM
      - 133.1 mW for one ``mudgee_rob`` (run route-12), 158.7 mW for one
-       ``mudgee_rob_lanes2`` (run lanes2-3)
+       ``mudgee_rob_lanes2`` (run lanes2-4)
    * - static IR drop, the worse rail, at that power
      - 0.32% (5.85 mV) for ``mudgee_rob`` (run route-12), 0.39% (7.11 mV) for
        ``mudgee_rob_lanes2``, at most 3%
@@ -507,7 +504,7 @@ configuration, build folder and targets.
      - ``mudgee_rob_lanes2``
    * - run on the mended RTL
      - route-12
-     - lanes2-3
+     - lanes2-4
 
 Both grades have the same ports, clocks and port budgets. The outline of the
 derivative is derived from its own netlist and is given in the
@@ -520,9 +517,7 @@ outside the block as ``dac_sample0``, and you must connect it.
 Open items
 ----------
 
-The one-lane block on the mended RTL is signed off with every project
-check and its release bars passed (run route-12). The derivative's build on
-it (run lanes2-3) is signed off, and misses the clk_core insertion delay
-target at ss by 0.052 ns. The README lists what is open, with the run and
-commit of each figure. The layout figures on this page are from runs
-route-12 and lanes2-3.
+Both designs on the mended RTL are signed off with every project check,
+and their release bars passed (runs route-12 and lanes2-4). The README
+lists what is open, with the run and commit of each figure. The layout
+figures on this page are from runs route-12 and lanes2-4.

@@ -44,7 +44,7 @@ capture rule's margin at each macro, to ``reports/skew_table_CORNER.tsv``
 beside the database when ``make skew-check-final`` runs it on ``final.odb``
 with the extracted SPEF of that corner. The tables below are copies of those
 files from the two builds on the mended RTL, run route-12 (``mudgee_rob``)
-and run lanes2-3 (``mudgee_rob_lanes2``). The first line of each names the
+and run lanes2-4 (``mudgee_rob_lanes2``). The first line of each names the
 generator, the corner, the database and the SPEF that it read. A sink's
 nominal arrival lies midway between its early and late arrivals. A group's
 latency is the mean nominal arrival of its pins, and its achieved offset is
@@ -64,21 +64,22 @@ offsets and margins are estimates.
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ss, two lanes (run lanes2-3)
-   :file: ../runs/lanes2_3_skew_table_ss.tsv
+.. csv-table:: Achieved at ss, two lanes (run lanes2-4)
+   :file: ../runs/lanes2_4_skew_table_ss.tsv
    :delim: tab
    :header-rows: 2
 
-.. csv-table:: Achieved at ff, two lanes (run lanes2-3)
-   :file: ../runs/lanes2_3_skew_table_ff.tsv
+.. csv-table:: Achieved at ff, two lanes (run lanes2-4)
+   :file: ../runs/lanes2_4_skew_table_ff.tsv
    :delim: tab
    :header-rows: 2
 
 The nominal latency of the ordinary clk_core registers was 2.863 ns at ss
-and 1.117 ns at ff in route-12, and 2.884 and 1.117 ns in lanes2-3. Both
-groups met their schedule at both corners in both designs. The clk_core
-insertion delay met its limit in route-12 and missed it at ss in lanes2-3,
-where the descriptor's read clock is the latest sink.
+and 1.117 ns at ff in route-12, and 2.884 and 1.117 ns in lanes2-4. Both
+groups met their schedule at both corners in both designs, and the clk_core
+insertion delay met its limit. In lanes2-3, the same build before the ECO
+stage's macro clock step, the descriptor's read clock reached 3.552 ns at
+ss (doc/flow.rst, ECO).
 
 .. list-table::
    :header-rows: 1
@@ -86,14 +87,14 @@ where the descriptor's read clock is the latest sink.
    * - figure
      - route-12, ss
      - route-12, ff
-     - lanes2-3, ss
-     - lanes2-3, ff
+     - lanes2-4, ss
+     - lanes2-4, ff
      - limit
    * - ``sram_read`` offset
      - +0.310 ns
      - +0.129 ns
-     - +0.317 ns
-     - +0.139 ns
+     - +0.309 ns
+     - +0.137 ns
      - +0.2 ns within 0.25
    * - ``sram_write`` offset
      - -0.057 ns
@@ -104,20 +105,20 @@ where the descriptor's read clock is the latest sink.
    * - clk_core insertion delay, offsets included
      - 3.394 ns
      - 1.330 ns
-     - 3.552 ns (over)
-     - 1.352 ns
+     - 3.451 ns
+     - 1.342 ns
      - at most 3.5 ns
    * - clk_core unscheduled skew
      - 0.545 ns
      - 0.202 ns
-     - 0.537 ns
-     - 0.229 ns
+     - 0.493 ns
+     - 0.227 ns
      - at most 0.7 ns
    * - worst capture margin
      - +0.128 ns
      - +0.049 ns
-     - +0.116 ns
-     - +0.045 ns
+     - +0.124 ns
+     - +0.047 ns
      - 0 or more
 
 The read clocks are the latest sinks of the tree in both designs, and they
@@ -142,15 +143,16 @@ macro at each corner, in the capture rows of the tables above.
 
 Every macro met the rule at both corners in both designs. The smallest
 margins were +0.128 ns at ss (``banks/bank[2]``) and +0.049 ns at ff in run
-route-12, and +0.116 ns at ss and +0.045 ns at ff (``banks/bank[1]``) in
-run lanes2-3. The rule binds at ff, because the derates part the early read
+route-12, and +0.124 ns at ss and +0.047 ns at ff (``banks/bank[6]``) in
+run lanes2-4. The descriptor's read clock, quickened by the ECO stage in
+lanes2-4, kept +0.260 ns at ss and +0.052 ns at ff. The rule binds at ff, because the derates part the early read
 clock from the late capture clock there by about 0.13 ns.
 
 The clock pin slew at tt was 146.2 ps in run route-12 and 142.37 ps in run
-lanes2-3, against at most 150 ps. The ECO stage splits a local leaf whose
+lanes2-4, against at most 150 ps. The ECO stage splits a local leaf whose
 register clock pins break the limit at tt, as it did for two south leaves
 of 24 registers in route-11, strengthens the driver of a net with one such
-pin, as it did for the descriptor's ``clk1`` in lanes2-3, and first hangs a
+pin, as it did for the descriptor's ``clk1`` in lanes2-4, and first hangs a
 register that the tree builder left on one of its inner nets on a leaf
 below (doc/flow.rst, ECO).
 In route-5 it was 151 ps, on the two registers of one cloned Farrow clock

@@ -624,7 +624,7 @@ call for another.
      - 1 (``scan_in[7]``)
      - 124
 
-The flop counts are those of the mended RTL (runs route-12 and lanes2-3).
+The flop counts are those of the mended RTL (runs route-12 and lanes2-4).
 With one lane, clk_core takes the first three further chains, which brings
 its chains down to 1,139 flops, and the fourth goes to clk_stor, whose single
 chain of 1,201 flops is then the longest. With two lanes the second Farrow

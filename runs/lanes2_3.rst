@@ -234,5 +234,6 @@ Open
   second cell added 0.035 ns. A ``clkdlybuf4s18_1`` first cell would give
   3.420 ns at ss and take about 0.035 ns of the capture margin at ff
   (+0.086 ns), leaving about +0.05 ns, with the pin's slew unchanged. No
-  such step was written into the ECO stage or run.
+  such step was written into the ECO stage or run. Run lanes2-4 added the
+  step and met the limit (3.451 ns).
 - The two mutants of the derivative's draw without a test.

@@ -13,10 +13,11 @@ and the build was taken on from its ECO stage with it. **On that final
 database the sign-off ended SIGNOFF PASS for mudgee_rob** (29 passed;
 frozen, rebuilt, levels, faults and record not applicable), and every
 project check passed. Its ``--record`` gives the one-lane rows of
-runs/signoff.csv. The ECO stage changed three more times for the
-derivative (run lanes2-3); each time the stage ran again here and wrote
-the same ``7_eco.odb`` and ``final.odb`` byte for byte. At ``2987882`` the release bars passed in this build (``--release``, SIGNOFF
-PASS, 30 passed, record 21 of 21).
+runs/signoff.csv. The ECO stage changed four more times for the
+derivative (runs lanes2-3 and lanes2-4); each time the stage ran again
+here and wrote the same ``7_eco.odb`` and ``final.odb`` byte for byte. At
+``02a819d`` the sign-off and every project check passed again on that
+database, and the release bars passed in this build at ``943af8d``.
 
 How it ran
 ----------
@@ -207,8 +208,29 @@ frozen, rebuilt, levels, faults and record not applicable), its
 ``--record`` left runs/signoff.csv unchanged, and every project check
 passed with the figures above.
 
+At ``65ac901`` the stage gained a step that quickens a macro clock pin
+late at ss over the tree stage's insertion guard (run lanes2-4). ``make
+views THREADS=6`` ran the ECO stage, finish and the views again from 22:59
+to 23:55. The step found no pin over the guard, and both files kept the
+same MD5 sums. ``make signoff THREADS=6`` at ``02a819d``, from 23:56 to
+00:49, ended SIGNOFF PASS for mudgee_rob (29 passed) with runs/signoff.csv
+unchanged, and every project check passed with the same figures.
+
 Release bars
 ------------
+
+At ``943af8d``, whose runs/signoff.csv holds the rows that the sign-off at
+``02a819d`` recorded, ``signoff run signoff/mudgee_rob.toml --release -j 6
+--out build/signoff/release`` ran in this build from 00:49 to 01:35,
+beside the derivative's release run (DRC 46 minutes).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2739 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mudgee_rob: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The same bars had passed on the same database at ``2987882``.
 
 At ``2987882``, whose runs/signoff.csv holds the rows that the sign-off
 recorded, ``signoff run signoff/mudgee_rob.toml --release -j 6 --out
@@ -224,7 +246,7 @@ derivative's sign-off (DRC 44 minutes).
 Not checked
 -----------
 
-- The run started at ``2d8b756``. Between it and ``2987882`` no stage
+- The run started at ``2d8b756``. Between it and ``65ac901`` no stage
   input changed but the ECO stage's scripts, which redid the ECO stage and
   what follows, and flow/ci_checks.tcl, which no stage reads.
 - No second build of one commit was run.

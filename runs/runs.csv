@@ -71,5 +71,6 @@ route-11,2026-12-25,77eea9d flow content (clean checkout begun at 1057958; place
 lanes2-2,2026-12-25,"77eea9d flow content (clean checkout begun at 1136659; placement 8 threads; tree and global route at eddcf17 8 threads; detailed route at 93b7692 8 threads; ECO again at 77eea9d, finish, views and make signoff-lanes2 at 003b300, 8 threads; --release at 4d0d64c -j 8; an earlier sign-off at 1ceb8a9 on the content of 0b4d89f passed with the same figures)","GDS, whole sign-off and release bars",0.127,0,0.035,0,0,829403,"two lanes; SIGNOFF PASS (30 passed) with every project check, then --release SIGNOFF PASS (31 passed, record 21 of 21); clk_core insertion 3.434 ns and skew 0.508 ns at ss; clock pin slew at tt 142.97 ps; 0 slew pins at ss (worst 0.439 ns); IR drop 0.39%; power 159.0 mW (runs/lanes2_2.rst)"
 refactor-1,2026-12-25,working copy of this commit (flow/cts.tcl leaf_buffer and flow/macro_repeaters.tcl slow_loads) on copies of route-11's 4_place.odb (6 threads) and 6_2_route.odb (7 threads),clock trees and ECO,0.478,,0.045,,,,"one lane; 5_cts.odb, 7_eco_round_1.odb and 7_eco.odb equal route-11's byte for byte; the same path repeater at (825.24, 146.377) um (runs/refactor_1.rst)"
 loop-1,2026-12-26,RTL of 2d8b756 (digest f8166ba1faef); runner of 15fad5f,"closed-loop RTL runs (Verilator), 4 to 6 at once",,,,,,,"SETPOINT 8 to 12 clean at RATIO 1.0 (reset gains) and 0.5275 (largest gains) at -820 to +820 ppm; underflows at SETPOINT 8 in bands up to 0.0804 / 0.0623 (reset gains) and 0.343 / 0.2907 (largest), one lane / two; stated bounds 0.089 / 0.069 / 0.38 / 0.32 passed the bounds sweep (1,212 runs of 300,000 cycles, none underflowed) (runs/loop_1.rst)"
-route-12,2026-12-26,"clean checkout of 2d8b756 from an empty build folder, make views THREADS=6; first sign-off at 9674374; ECO again at 841ff46 (make views THREADS=6); sign-off -j 6 and the project checks at 4a0a622; ECO, finish and views again at af7dead, f338dca and 2987882 (THREADS=6), each with the same 7_eco.odb and final.odb; make signoff THREADS=6 again at af7dead; --release -j 6 at 2987882","GDS, whole sign-off and release bars",0.412,0,0.050,0,0,610723,"one lane, mended RTL; SIGNOFF PASS (29 passed) with every project check after the ECO buffered two loaded macro outputs, the same at af7dead; --release SIGNOFF PASS (30 passed, record 21 of 21) at 2987882; the first final database failed electrical alone (descriptor dout1[9] 27.66 fF against 27.56); clk_core insertion 3.394 ns and skew 0.545 ns at ss; clock pin slew at tt 146.2 ps; 0 slew pins at ss (worst 0.443 ns); IR drop 0.32%; power 133.1 mW (runs/route_12.rst)"
+route-12,2026-12-26,"clean checkout of 2d8b756 from an empty build folder, make views THREADS=6; first sign-off at 9674374; ECO again at 841ff46 (make views THREADS=6); sign-off -j 6 and the project checks at 4a0a622; ECO, finish and views again at af7dead, f338dca and 2987882 (THREADS=6), each with the same 7_eco.odb and final.odb; make signoff THREADS=6 again at af7dead; --release -j 6 at 2987882; ECO, finish and views again at 65ac901 (THREADS=6), the same files; make signoff THREADS=6 at 02a819d; --release -j 6 at 943af8d","GDS, whole sign-off and release bars",0.412,0,0.050,0,0,610723,"one lane, mended RTL; SIGNOFF PASS (29 passed) with every project check after the ECO buffered two loaded macro outputs, the same at af7dead; --release SIGNOFF PASS (30 passed, record 21 of 21) at 2987882 and at 943af8d; the first final database failed electrical alone (descriptor dout1[9] 27.66 fF against 27.56); clk_core insertion 3.394 ns and skew 0.545 ns at ss; clock pin slew at tt 146.2 ps; 0 slew pins at ss (worst 0.443 ns); IR drop 0.32%; power 133.1 mW (runs/route_12.rst)"
 lanes2-3,2026-12-26,"same checkout as route-12, make views-lanes2 THREADS=7 at 2d8b756; ECO of 841ff46 stopped; ECO, finish and views at af7dead, f338dca and 2987882 (THREADS=8); sign-off at af7dead; make signoff-lanes2 THREADS=8 at 2987882; --release -j 8 at 506a97f","GDS, whole sign-off and release bars",0.412,0,0.037,0,0,830497,"two lanes, mended RTL; 70,680 cells; SIGNOFF PASS (30 passed) at 2987882 and --release SIGNOFF PASS (31 passed, record 21 of 21) at 506a97f, but the project's skew check fails: clk_core insertion 3.552 ns at ss (at most 3.5), at the descriptor's clk1; at af7dead the sign-off failed port skew on clk_stor (ingress/beat_data[19] 0.514 ns early) and at f338dca the ECO's first round was dropped (descriptor dout1[31] 35.8 fF); clock pin slew at tt 142.37 ps; 0 slew pins at ss (worst 0.424 ns); IR drop 0.39%; power 158.7 mW; mutants 26 of 30 (runs/lanes2_3.rst)"
+lanes2-4,2026-12-27,"continues lanes2-3 in its checkout; ECO at 8648bf8 stopped; ECO, finish and views at 65ac901 (THREADS=8); make signoff-lanes2 THREADS=8 at 02a819d; --release -j 8 at 943af8d","GDS, whole sign-off and release bars",0.413,0,0.034,0,0,830449,"two lanes, mended RTL; the ECO's macro clock step swapped the descriptor's first clk1 delay cell to clkdlybuf4s18_1; SIGNOFF PASS (30 passed) with every project check at 02a819d and --release SIGNOFF PASS (31 passed, record 21 of 21) at 943af8d; clk_core insertion 3.451 ns and skew 0.493 ns at ss (3.552 ns in lanes2-3); descriptor capture margin +0.052 ns at ff; clock pin slew at tt 142.37 ps; 0 slew pins at ss (worst 0.438 ns); IR drop 0.39%; power 158.7 mW; mutants 26 of 30 (runs/lanes2_4.rst)"

@@ -30,14 +30,11 @@ The repository builds two designs from one RTL: the one-lane block
 the bench, and each design has its own configuration, build folder and
 targets (`make signoff` and `make signoff-lanes2`; doc/flow.rst).
 
-**On the mended RTL the one-lane block is signed off and its release bars
-pass, built from an empty build folder in one clean checkout: run route-12
-ended SIGNOFF PASS for `mudgee_rob` with `--record` and every project
-check, and `--release` passed at `2987882`. The derivative, run lanes2-3 in
-the same checkout, ended SIGNOFF PASS for `mudgee_rob_lanes2` with
-`--record`, but one project check fails it: the skew check reads a clk_core
-insertion delay of 3.552 ns at ss against the specification's 3.5 ns, at
-the descriptor's `clk1` (runs/lanes2_3.rst). Its release bars passed in that build at `506a97f` (31 passed), but with a project check failing it is not released.**
+**On the mended RTL both designs are signed off and their release bars
+pass, built side by side from an empty build folder in one clean checkout.
+Run route-12 ended SIGNOFF PASS for `mudgee_rob` and run lanes2-4 for
+`mudgee_rob_lanes2`, each with `--record` and every project check, at
+`02a819d`, and `--release` passed for each in that build at `943af8d`.**
 
 The RTL mends three faults of release 1.2 at both lane counts (`2d8b756`).
 The register port no longer takes an acknowledge that a core reset cut
@@ -78,23 +75,36 @@ pull`, and a stage is redone when its inputs' content changes. After
   macro outputs starts the second round, whose buffers mend them.
   Lanes2-3's round at `f338dca` had left the descriptor's `dout1[31]` at
   35.8 fF and was dropped.
+- `8648bf8` and `65ac901`: a macro clock pin late at ss over the tree
+  stage's insertion guard has the delay cell ahead of its driver swapped
+  for the master that leaves the most room to that guard and to the
+  capture guard. Lanes2-3's skew check had read a clk_core insertion delay
+  of 3.552 ns at ss at the descriptor's `clk1`. At `8648bf8` a capture
+  guard of 50 ps ruled out every trial, and the run was stopped.
 
-At `2987882` the ECO stage, finish and the views ran again for both
-designs (one lane at 6 threads, two at 8). The one-lane stage took none of
-the new branches and wrote the same `7_eco.odb` and `final.odb`, byte for
-byte, as at `841ff46`. Its sign-off at `af7dead` (`make signoff THREADS=6`:
-SIGNOFF PASS, 29 passed, every project check, the record unchanged) is
-therefore the sign-off of the database of `2987882`, and `signoff run
-signoff/mudgee_rob.toml --release -j 6` passed there (30 passed, record 21
-of 21; runs/route_12.rst). The derivative's ECO took two rounds, and `make
-signoff-lanes2 THREADS=8` ran at `2987882`.
+At `65ac901` the ECO stage, finish and the views ran again for both
+designs (`make views THREADS=6` and `make views-lanes2 THREADS=8`). The
+one-lane stage found no macro clock pin over the guard and wrote the same
+`7_eco.odb` and `final.odb`, byte for byte, as at `841ff46`. The
+derivative's first round swapped the descriptor's first read clock delay
+cell to `clkdlybuf4s18_1` and ended with every figure clean (run lanes2-4).
+At `02a819d`, `make signoff THREADS=6` and `make signoff-lanes2 THREADS=8`
+ran side by side, each with `--record` and every project check, and
+`signoff run ... --release` ran for each design in the same build at
+`943af8d`, whose runs/signoff.csv holds the recorded rows
+(runs/route_12.rst, runs/lanes2_4.rst). `91b02fc`, later, adds the
+shared tree procedures to the ECO stage's inputs; their content is the
+one that the stage read.
 
 ### Releases
 
-- **The one-lane block on the mended RTL is the flow content of
-  `2987882`**, run route-12: SIGNOFF PASS with `--record` and every
-  project check, and its release bars passed in its build at `2987882`.
-  No derivative has been released on the mended RTL.
+- **Release 1.3, both designs on the mended RTL, is the flow content of
+  `65ac901`** (the signed-off commits `02a819d` and `943af8d` differ from it
+  only in documents, records and the bench notes): the one-lane block (run
+  route-12) and the derivative (run lanes2-4) each ended SIGNOFF PASS with
+  `--record` and every project check at `02a819d`, and `--release` passed
+  for each in its build at `943af8d`. The one-lane block's release bars had
+  passed on the same database at `2987882`.
 - **Release 1.2** is the flow content of `77eea9d`, on the RTL before the
   mend. The one-lane block (run route-11) and the derivative (run lanes2-2)
   each ended SIGNOFF PASS with `--record` and every project check, and
@@ -117,7 +127,7 @@ the top file changed by the lane define and the mend.
 
 ### mudgee_rob_lanes2, two lanes
 
-The figures below are run lanes2-3's unless marked.
+The figures below are run lanes2-4's unless marked.
 
 - Lane choice: both lane counts pass every bench run, and the bench
   instantiates the top with no parameter override. The two-lane capacity
@@ -144,27 +154,28 @@ The figures below are run lanes2-3's unless marked.
 
 | item | state |
 |---|---|
-| mend after release 1.2 | RTL, bench and documents done (`2d8b756`). The one-lane block is signed off on it with every project check, and its release bars pass (run route-12). The derivative ended SIGNOFF PASS with `--record` (run lanes2-3), but the project's skew check fails on the clk_core insertion delay, 3.552 ns at ss against 3.5, at the descriptor's `clk1`: the tree stage had rated that pin over its insertion guard at placement, and the ECO's stronger `clkdlybuf4s50_2`, which mended its clock pin slew at tt, made it later. A probe on the final database read 3.517 ns with the tree stage's own cells, and 3.420 ns with a `clkdlybuf4s18_1` as the first of the pin's two delay cells, which would leave about +0.05 ns of its capture margin at ff (+0.086 ns now). Open: that change as an ECO step, then `make signoff-lanes2` and `--release` again |
-| release from one checkout begun empty | closed for one lane: route-12 began from an empty build folder in a clean checkout of `2d8b756`, moved forward with `git pull`, and ended SIGNOFF PASS with `--record` and every project check, and `--release` passed at `2987882` in that build. Open for two lanes: lanes2-3, side by side in the same checkout, misses the insertion target above. Its `--release` run passed at `506a97f` (-j 8, SIGNOFF PASS, 31 passed, record 21 of 21), which stands only once the insertion target is met |
+| mend after release 1.2 | closed at both lane counts: RTL, bench and documents (`2d8b756`), and both designs laid out, signed off with every project check and through their release bars (runs route-12 and lanes2-4). The derivative's clk_core insertion delay at ss, 3.552 ns in lanes2-3, is 3.451 ns since the ECO stage quickens a macro clock pin that is late at ss (doc/flow.rst, ECO) |
+| release from one checkout begun empty | closed: route-12 and lanes2-4 (which continues lanes2-3) began from an empty build folder in one clean checkout of `2d8b756`, moved forward with `git pull`, and ended SIGNOFF PASS with `--record` and every project check at `02a819d`; `--release` passed for each in that build at `943af8d` |
 | lowest usable `RATIO` | the linear model's bounds (0.0373 and 0.1463) put a pole at -1, and every run there underflowed. Run loop-1 found underflows at set point 8 in narrow bands up to 0.0804 and 0.0623 with the reset gains and 0.343 and 0.2907 with the largest (one lane and two), and the documents state 0.089, 0.069, 0.38 and 0.32, each about 10% above. The bounds rest on grids of 0.5% and 0.1% and one start phase; a band between the steps cannot be ruled out (runs/loop_1.rst) |
-| clock pin slew at tt | met: 146.2 ps in route-12 and 142.37 ps in lanes2-3 (at most 150). Route-12's worst pin in the project's check, 0.148 ns, is the descriptor's `clk1`. The ECO stage splits a leaf whose register clock pins break the limit, strengthens the driver of a net with one such load, and first hangs a register that the tree builder left on an inner net on a leaf below (doc/flow.rst, ECO). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on |
-| clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.27 to +0.37 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane at ss, and is 0.052 ns over at two (row above). Unscheduled skew at ss is 0.545 ns at one lane and 0.537 ns at two (at most 0.7) |
-| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-12 worst 0.443 ns at bank 7's `addr0[1]`, lanes2-3 worst 0.424 ns at bank 7's `addr0[7]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, buffers a macro output loaded above 97% of its limit, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
-| antennas | closed: 0 nets in route-12 and lanes2-3. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
-| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid. On route-12 it took two rounds, on lanes2-3 two (the first ended with the descriptor's `dout1[31]` over its limit after an antenna reroute, and the second buffered it) |
+| clock pin slew at tt | met: 146.2 ps in route-12 and 142.37 ps in lanes2-4 (at most 150). Route-12's worst pin in the project's check, 0.148 ns, is the descriptor's `clk1`. The ECO stage splits a leaf whose register clock pins break the limit, strengthens the driver of a net with one such load, and first hangs a register that the tree builder left on an inner net on a leaf below (doc/flow.rst, ECO). The tree stage's leaf rule (24 registers within 180 um) was left alone, since a change there redoes both designs from the tree on |
+| clk_core insertion and skew margins | the read clocks are the latest sinks, about +0.27 to +0.37 ns above nominal at ss against the schedule's +0.2, because the capture rule holds them about 0.4 ns above their capture registers; insertion delay leaves 0.106 ns at one lane at ss and 0.049 ns at two, where the descriptor's read clock is the latest sink. Unscheduled skew at ss is 0.545 ns at one lane and 0.493 ns at two (at most 0.7) |
+| slew at ss | closed on both designs' final databases: 0 pins over 0.5 ns (route-12 worst 0.443 ns at bank 7's `addr0[1]`, lanes2-4 worst 0.438 ns at the descriptor's `addr1[0]`). Global route puts a repeater in a bank-row gap or the corridor on each crossing wire whose routed estimate reaches 0.28 ns; the ECO stage puts a repeater beside a macro for a load across it, buffers a macro output loaded above 97% of its limit, routes again with lifted guides a net that its reroute left over the limit, and in a second round repeats a slow load midway along its wire |
+| antennas | closed: 0 nets in route-12 and lanes2-4. The detailed route stage's own antenna rounds legalize their diodes, and the ECO stage's antenna rounds mend what its reroute breaks |
+| ECO stage | in the chain to GDS since route-9 (doc/flow.rst): it extracts the routed database, mends what the extracted wires break, routes what it changed, and works in up to two rounds, the second keeping the wires that the first laid. On route-12 it took two rounds, on lanes2-4 one |
 | data-flow placement in the south region (one lane) | open. Without fences the placer keeps the data-flow order west to east: ingress, window, register port, reader and fill, interpolator, output FIFO (runs/route_9_units.txt). But the output FIFO sits about 800 um west of the DAC pins on the east edge. Unit fences (run place-7) cost 6.6 ns before repair (place-8), and port buffers fixed at their pins (run place-10) moved the FIFO only 19 um. The derivative's FIFO lies at the east edge |
-| long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 34% and 4.5% of route-12's routed wire (1.311, 1.078 and 0.146 m of 3.210 m) and 41%, 34% and 4.9% of lanes2-3's (1.654, 1.376 and 0.200 m of 4.079 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
+| long met1 and met2 runs | open on both designs: met1, met2 and met4 carry 41%, 34% and 4.5% of route-12's routed wire (1.311, 1.078 and 0.146 m of 3.210 m) and 41%, 34% and 4.9% of lanes2-4's (1.653, 1.376 and 0.200 m of 4.079 m). The router fills the lower layers first where they have room, its `-resistance_aware` option left the split unchanged (run grt-1), and every layer adjustment tried moved demand up and made slew and setup worse (run layers-1). No per-net plan was added, since neither the tree nor the slew work needed one |
 | size | 49,728 cells at synthesis of the mended RTL (70,680 at two lanes) against the planned 38,000, 31% over, the function kept; the corrected planned size by unit is in runs/synth_2.rst, and the excess (the interpolator 13,728 and the reader 13,682 cells) is open for area recovery |
-| surviving mutants | one lane: two of 30 (28 caught, control 20 of 20). One is in the descriptor status queue: its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too. The other holds `test_mode` at 0 in the core's edge-timed reset: it changes nothing while `test_mode` is low, as the interface requires in operation, and with `test_mode` high it gives the same reset two edges later, which no port rule tells apart; six runs with `test_mode` held high passed with and without it. It is open, without a test. Two lanes: the derivative's draw leaves four of 30 alive (26 caught, 86.7%, control 20 of 20): those two, bit 35 of the reader's `history` read stuck at 1 in `reader.taps[5].held` (rtl/rob_reader.sv), and one input of the second lane's sum tree stuck at 1 (`farrow.second_lane.lane1.g_sum[5]`, rtl/rob_farrow_lane.sv). These two are open: no test was written for them, and neither was studied |
-| repeated code | closed in the flow: the leaf block of flow/cts.tcl and the slow-load filter of flow/macro_repeaters.tcl are one procedure each (`leaf_buffer`, `slow_loads`). `duplicates --change` adds nothing for the ECO changes since `29d4385`. What `duplicates` still lists in the flow is alike in shape alone: the antenna loops of the detailed route and ECO stages, and two fault targets in flow/flow.mk |
+| surviving mutants | one lane: two of 30 (28 caught, control 20 of 20). One is in the descriptor status queue: its case is proved unreachable under the window's pacing by k-induction and checked on the real window for 18 cycles from reset (tb/README.rst, Surviving mutant), where two hand-made mutants that the bench misses are listed too. The other holds `test_mode` at 0 in the core's edge-timed reset: it changes nothing while `test_mode` is low, as the interface requires in operation, and with `test_mode` high it gives the same reset two edges later, which no port rule tells apart; six runs with `test_mode` held high passed with and without it. It is open, without a test. Two lanes: the derivative's draw leaves four of 30 alive (26 caught, 86.7%, control 20 of 20): those two, bit 35 of the reader's `history` read stuck at 1 in `reader.taps[5].held` (rtl/rob_reader.sv), and one input of the second lane's sum tree stuck at 1 (`farrow.second_lane.lane1.g_sum[5]`, rtl/rob_farrow_lane.sv). These two are open. Both need data that no run gives: an increment above 1.0 with the loop off, and for the second a rare carry. A `RATIO` of 0x100ED73 and salt 0xAA in `seq_wrap`'s second start caught both in a scratch build, but that start's case files, the bench and the list of runs are locked (tb/README.rst, Lane 1 data of the two-lane build) |
+| repeated code | open in part: the leaf block of flow/cts.tcl and the slow-load filter of flow/macro_repeaters.tcl are one procedure each (`leaf_buffer`, `slow_loads`). `duplicates --change --base 6322b70` lists two pairs against flow/cts.tcl: the ECO's `scene_arrival` repeats the tree stage's `clock_arrival`, and the shared `read_registers` (scripts/tree_procs.tcl, read by the skew check and the ECO) the tree stage's own. The tree stage keeps its copies, since any change to flow/cts.tcl redoes both designs from the tree on. What `duplicates` lists otherwise in the flow is alike in shape alone: the antenna loops of the detailed route and ECO stages, and two fault targets in flow/flow.mk |
 
 ## Targets against results
 
 ### mudgee_rob
 
 Figures from run route-12, on the mended RTL: its sign-off run at `4a0a622`
-in `build/signoff/full` of the clean checkout (repeated at `af7dead` with
-the same record), recorded in runs/signoff.csv,
+in `build/signoff/full` of the clean checkout (repeated at `af7dead` and
+`02a819d` on the same database, with the same record), recorded in
+runs/signoff.csv,
 and the project's own checks on the same `final.odb` with its extracted
 SPEF. Route-11's figures (release 1.2, the RTL before the mend) follow in
 the last column. Every figure on a path through the SRAMs rests on their
@@ -202,49 +213,49 @@ typical-only timing view and is an estimate.
 | no control output unknown after each reset (Icarus) | none | 50 checks pass | 50 checks pass |
 | floorplan and scan rules | every rule | pass | pass |
 | two-lane build (`make bench-lanes2`), descriptor queue proofs (`make formal-descriptor`) | pass | pass in CI's dry run at `506a97f` | pass in CI |
-| release bars (`--release`) | pass | pass at `2987882` (30 passed, record 21 of 21) | pass at `4d0d64c` |
+| release bars (`--release`) | pass | pass at `943af8d` and, on the same database, at `2987882` (30 passed, record 21 of 21) | pass at `4d0d64c` |
 
 ### mudgee_rob_lanes2
 
-Figures from run lanes2-3, on the mended RTL: its sign-off run at
-`2987882` in `build/lanes2/signoff/full` of the clean checkout, recorded
+Figures from run lanes2-4, on the mended RTL: its sign-off run at
+`02a819d` in `build/lanes2/signoff/full` of the clean checkout, recorded
 in runs/signoff.csv under the derivative's name, and the project's own
 checks that `make signoff-lanes2` ran on the same `final.odb` with its
 extracted SPEF. Lanes2-2's figures (release 1.2, the RTL before the mend)
 follow in the last column. Figures on a path through the SRAMs are
 estimates, as for one lane.
 
-| target | limit | lanes2-3 | lanes2-2 |
+| target | limit | lanes2-4 | lanes2-2 |
 |---|---|---|---|
 | output samples per core cycle (two-lane capacity run) | at least 1.99 | 2.0001 | 2.0001 |
 | core cycles per admitted block, same interval | at most 32.16 | 31.998 | 31.998 |
 | capacity faults: one cycle late per block, one block per 40 cycles | each fails the run | both fail (33.0 cycles per block; blocks declared missing) | the same |
 | line and branch coverage | at least 90% | 99.60% and 98.87% | not recorded here |
-| mutants caught | at least 85%, 70% of control | 26 of 30 (86.7%), 20 of 20; two survivors without a test (open items) | passed |
+| mutants caught | at least 85%, 70% of control | 26 of 30 (86.7%), 20 of 20; two lane-1 survivors without a test (open items) | passed |
 | cells at synthesis | at most 76,000 | 70,680 | 70,703 |
 | die | frozen outline, at most 6,506,600 um2 | 3,118.80 x 2,086.24 um, 6,506,565 um2 | the same |
-| setup slack, func, at ss, tt, ff | 0 or more | +0.412, +4.221, +4.749 ns | +0.127, +4.172, +4.698 ns |
-| hold slack, func, at ss, tt, ff | 0 or more | +0.249, +0.097, +0.037 ns | +0.211, +0.086, +0.035 ns |
-| setup and hold slack, shift, worst | 0 or more | +20.435, +0.037 ns | +20.442, +0.035 ns |
-| clk_core insertion delay, ss and ff | at most 3.5 ns | **3.552 ns, over: fails the skew check**; 1.352 ns | 3.434, 1.354 ns |
-| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.537, 0.229 ns | 0.508, 0.223 ns |
-| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.816 and 0.089 ns | at most 1.816 and 0.085 ns |
-| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.317, +0.139 ns | +0.275, +0.122 ns |
+| setup slack, func, at ss, tt, ff | 0 or more | +0.413, +4.278, +4.783 ns | +0.127, +4.172, +4.698 ns |
+| hold slack, func, at ss, tt, ff | 0 or more | +0.249, +0.089, +0.034 ns | +0.211, +0.086, +0.035 ns |
+| setup and hold slack, shift, worst | 0 or more | +20.555, +0.034 ns | +20.442, +0.035 ns |
+| clk_core insertion delay, ss and ff | at most 3.5 ns | 3.451, 1.342 ns (3.552 ns at ss in lanes2-3) | 3.434, 1.354 ns |
+| clk_core unscheduled skew, ss and ff | at most 0.7 ns | 0.493, 0.227 ns | 0.508, 0.223 ns |
+| other clocks' insertion delay and skew at ss | 3.5 and 0.6 ns | at most 1.815 and 0.089 ns | at most 1.816 and 0.085 ns |
+| `sram_read` offset, ss and ff | +0.2 ns within 0.25 | +0.309, +0.137 ns | +0.275, +0.122 ns |
 | `sram_write` offset, ss and ff | 0 within 0.25 | -0.077, -0.013 ns | -0.075, -0.012 ns |
-| capture rule, nine macros, ss and ff | margin 0 or more | +0.116 ns, +0.045 ns (bank 1 at both) | +0.124 ns (bank 2), +0.017 ns (descriptor) |
+| capture rule, nine macros, ss and ff | margin 0 or more | +0.124 ns, +0.047 ns (bank 6 at both); the descriptor +0.260, +0.052 ns | +0.124 ns (bank 2), +0.017 ns (descriptor) |
 | clock pin slew at tt | at most 150 ps | 142.37 ps | 142.97 ps |
-| port skew | at most 0.5 ns (1.5 in shift) | 0.209 ns (0.273 ns in shift) | 0.144 ns (0.270 ns in shift) |
-| hold buffers | at most 8% of cell area | 0.09% (82 cells) | 0.10% (90 cells) |
-| slew at ss | at most 0.5 ns | 0 pins over, worst 0.424 ns | 0 pins over, worst 0.439 ns |
+| port skew | at most 0.5 ns (1.5 in shift) | 0.208 ns (0.272 ns in shift) | 0.144 ns (0.270 ns in shift) |
+| hold buffers | at most 8% of cell area | 0.09% (80 cells) | 0.10% (90 cells) |
+| slew at ss | at most 0.5 ns | 0 pins over, worst 0.438 ns | 0 pins over, worst 0.439 ns |
 | routing markers, antennas, global route overflow | 0 | 0, 0, 0 | 0, 0, 0 |
 | DRC (the kit's deck) and LVS | clean | pass (SRAMs as the kit's black boxes) | pass |
 | static IR drop, the worse rail | at most 3% | 0.39% (7.11 mV) | 0.39% (7.05 mV) |
 | power on the workload run, tt, with 4 mW for each SRAM | reported | 158.7 mW | 159.0 mW |
-| cell area and wire | reported | 830,497 um2, 4.079 m | 829,403 um2, 4.084 m |
+| cell area and wire | reported | 830,449 um2, 4.079 m | 829,403 um2, 4.084 m |
 | scan shift through all eight chains, final netlist | every bit | 29,336 bits, none wrong | 29,312 bits, none wrong |
 | no control output unknown after each reset (Icarus, two lanes) | none | 50 checks pass | 50 checks pass |
 | floorplan and scan rules | every rule | pass | pass |
-| release bars (`--release`) | pass | pass at `506a97f` (31 passed, record 21 of 21) | pass at `4d0d64c` |
+| release bars (`--release`) | pass | pass at `943af8d` (31 passed, record 21 of 21) | pass at `4d0d64c` |
 
 ## Using the repository
 
