@@ -72,6 +72,11 @@ capture margin, ss and ff                   +0.381, +0.086  +0.260, +0.052
 clk_core insertion delay, ss                3.552 ns        3.451 ns
 ==========================================  ==============  ==============
 
+At ``146d006``, whose ECO stage also reads the shared tree procedures,
+``make views-lanes2 THREADS=8`` ran the ECO stage, finish and the views
+again from 01:44 to 02:21, and wrote the same ``7_eco.odb`` and
+``final.odb``, byte for byte (MD5 ``3e1dea5c...`` and ``47f6cceb...``).
+
 The step's trial read 3.383 ns at ss for the pin's late arrival and the
 final database 0.068 ns more, against 0.038 ns for the same pin in
 lanes2-3, so the 50 ps guard on insertion delay is kept.

@@ -214,7 +214,9 @@ views THREADS=6`` ran the ECO stage, finish and the views again from 22:59
 to 23:55. The step found no pin over the guard, and both files kept the
 same MD5 sums. ``make signoff THREADS=6`` at ``02a819d``, from 23:56 to
 00:49, ended SIGNOFF PASS for mudgee_rob (29 passed) with runs/signoff.csv
-unchanged, and every project check passed with the same figures.
+unchanged, and every project check passed with the same figures. At
+``146d006``, whose ECO stage also reads the shared tree procedures, the
+stage ran again from 01:44 to 02:31 and wrote the same files once more.
 
 Release bars
 ------------

@@ -93,14 +93,17 @@ ran side by side, each with `--record` and every project check, and
 `signoff run ... --release` ran for each design in the same build at
 `943af8d`, whose runs/signoff.csv holds the recorded rows
 (runs/route_12.rst, runs/lanes2_4.rst). `91b02fc`, later, adds the
-shared tree procedures to the ECO stage's inputs; their content is the
-one that the stage read.
+shared tree procedures to the ECO stage's inputs, which redid the ECO
+stage. At `146d006` both designs' ECO stage, finish and views ran again
+at the same thread counts and wrote the same `7_eco.odb` and `final.odb`,
+byte for byte.
 
 ### Releases
 
 - **Release 1.3, both designs on the mended RTL, is the flow content of
-  `65ac901`** (the signed-off commits `02a819d` and `943af8d` differ from it
-  only in documents, records and the bench notes): the one-lane block (run
+  `146d006`**, which builds the databases signed off at `02a819d`, byte
+  for byte (the commits between differ in documents, records, the bench
+  notes and the ECO stage's list of inputs): the one-lane block (run
   route-12) and the derivative (run lanes2-4) each ended SIGNOFF PASS with
   `--record` and every project check at `02a819d`, and `--release` passed
   for each in its build at `943af8d`. The one-lane block's release bars had
@@ -212,7 +215,7 @@ typical-only timing view and is an estimate.
 | scan shift through all eight chains, final netlist | every bit | 27,848 bits, none wrong (chains of 1,139 or 1,138, 601 or 600, 71 and 124 flops) | 27,824 bits, none wrong |
 | no control output unknown after each reset (Icarus) | none | 50 checks pass | 50 checks pass |
 | floorplan and scan rules | every rule | pass | pass |
-| two-lane build (`make bench-lanes2`), descriptor queue proofs (`make formal-descriptor`) | pass | pass in CI's dry run at `506a97f` | pass in CI |
+| two-lane build (`make bench-lanes2`), descriptor queue proofs (`make formal-descriptor`) | pass | pass in CI's dry run at `146d006` | pass in CI |
 | release bars (`--release`) | pass | pass at `943af8d` and, on the same database, at `2987882` (30 passed, record 21 of 21) | pass at `4d0d64c` |
 
 ### mudgee_rob_lanes2
@@ -296,9 +299,10 @@ dry run in a clean clone of `e789689`, on a machine that two flow builds
 shared, passed in 1,210 s. On the mended RTL a dry run in a clean clone of
 `9674374` with an empty HOME passed in 969 s while two flow builds shared
 the machine, and one of `13fe3f3` passed in 926 s. A dry run in a clean
-clone of `506a97f`, the last commit that changes a stage input, passed in
-877 s while the derivative's release run shared the machine; the later
-commits change only records and documents.
+clone of `506a97f` passed in 877 s while the derivative's release run
+shared the machine, and one of `146d006`, the last commit that changes a
+stage input or the bench notes, passed in 628 s beside the one-lane ECO
+stage; the later commits change only records and documents.
 
 | target | what it judges | time (s) |
 |---|---|---|
