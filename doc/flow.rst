@@ -475,7 +475,8 @@ strengthened ``clkdlybuf4s50_2``, and the latter took it to 3.552 ns at ss
 against the specification's 3.5 ns. On that run's routed database the
 step's trials read 3.383 ns at ss and +0.040 ns at ff with
 ``clkdlybuf4s18_1`` as the first cell, and 3.477 ns and +0.065 ns with
-``clkdlybuf4s25_2``. Slew and capacitance are then repaired with no margin,
+``clkdlybuf4s25_2``. The step kept the first, and the final database of run
+lanes2-4 read 3.451 ns at ss and +0.052 ns at ff. Slew and capacitance are then repaired with no margin,
 setup where it fails, and hold with a margin of 0.05 ns. It legalizes the
 new and resized cells with every unchanged cell locked, drops the wires of
 each net whose pins were added, moved or resized, and routes them again,
